@@ -1,0 +1,297 @@
+Interface
+=========
+
+This page gives everything that can be seen at the ports of ``pcdm_top`` and
+of the matcher partition ``pcdm_matcher``: signals, stream formats, the
+codebook format, the register map and what happens when requests meet. A
+testbench written from this page and the specification must be able to
+predict every output beat.
+
+Bit and amplitude order
+-----------------------
+
+The payload is a bit stream. Bit 0 of ``in_data`` is the earliest bit of a
+beat and bit 127 the latest. Block i takes the next B bits of the stream,
+where B is the block length of the codebook that applies to block i. Blocks
+follow each other with no gap, so a block can start at any bit of a beat.
+
+The amplitude stream is a sequence of two-bit indices. Amplitude j of an
+output beat is ``out_data[2j+1:2j]``, so amplitude 0 is the earliest. Block i
+contributes exactly 300 amplitudes, and blocks follow each other with no gap,
+starting with block 0 at amplitude 0 of the first beat after a core reset.
+Since 300 is not a multiple of 64, block starts move through the beat in
+steps of 44 amplitudes.
+
+In a codeword output and in uniform mapping, an amplitude made of two bits
+has the earlier bit as its high bit: bits b0 then b1 give the index
+``2*b0 + b1``. With k = 1 the index is the bit itself (0 or 1).
+
+Codebooks
+---------
+
+The store holds 16 codebooks, index c = 0 to 15. Each has a header, held in
+register ``HDR[c]``, and up to 16 entries, held in the codebook store at
+address ``{c, e}`` (c in bits 7:4, entry e in bits 3:0).
+
+Header (``HDR[c]``):
+
+=========  ======  ==========================================================
+bits       field   meaning
+=========  ======  ==========================================================
+9:0        BITS    block length B in bits, 1 to 300 (K2 = 0) or 600 (K2 = 1)
+10         K2      uniform width k: 0 for one bit an amplitude, 1 for two
+20:16      NENT    number of entries, 0 to 16; entries NENT to 15 are ignored
+=========  ======  ==========================================================
+
+A codebook with NENT = 0 is the uniform mapping. Other bits read as zero.
+
+Entry (one 64-bit word of the store):
+
+=========  ======  ==========================================================
+bits       field   meaning
+=========  ======  ==========================================================
+3:0        LEN     prefix length l, 1 to 9 bits
+12:4       PREFIX  prefix bit b (b = 0 is the earliest) in bit 4 + b; bits at
+                   b >= LEN are ignored
+19:16      CNT     number of output amplitudes n, 1 to 12
+47:24      AMPS    output amplitude a (a = 0 first) in bits 25 + 2a : 24 + 2a;
+                   amplitudes at a >= CNT are ignored
+63:48      --      ignored, read back as written
+=========  ======  ==========================================================
+
+Mapping of one block
+--------------------
+
+The mapping of a block depends only on its B bits and the codebook that
+applies to it. With k the uniform width and D0 = 300k - B, the block is mapped
+as follows.
+
+1. Start at bit p = 0 with running sum S = 0 and n_out = 0.
+2. Find the lowest-index entry among 0 to NENT-1 whose prefix equals bits p to
+   p + l - 1. Bits at p >= B do not exist for this search, so an entry whose
+   prefix runs past bit B-1 does not match.
+3. If an entry matched and S + (k*n - l) <= D0, emit its n amplitudes, add
+   k*n - l to S, add l to p and n to n_out, and repeat from step 2.
+4. Otherwise switch to uniform mapping at bit p: emit 300 - n_out amplitudes,
+   each from the next k bits starting at p, reading bits at p >= B as zero.
+
+Every block therefore ends with exactly 300 amplitudes and every one of its
+B bits is used once. Steps 2 and 3 never emit past 300 amplitudes, because
+S <= D0 keeps k*(300 - n_out) >= B - p. A uniform codebook (NENT = 0) goes
+straight to step 4 at p = 0.
+
+pcdm_top ports
+--------------
+
+All ports except the APB group and ``presetn`` belong to ``clk``. The test
+group is used only in scan test.
+
+===================  ===  =====  =============================================
+port                 dir  width  meaning
+===================  ===  =====  =============================================
+clk                  in   1      core clock, 1.0 GHz
+rst_n                in   1      core reset, active low, asynchronous at the pin
+in_data              in   128    payload bits from the framer
+in_valid             in   1      ``in_data`` holds a beat
+in_ready             out  1      the block takes the beat in this cycle
+out_data             out  128    64 amplitudes for the FEC encoder
+out_valid            out  1      ``out_data`` holds a beat
+out_ready            in   1      the FEC encoder takes the beat in this cycle
+pclk                 in   1      APB clock, 100 MHz, asynchronous to ``clk``
+presetn              in   1      APB reset, active low, asynchronous at the pin
+apb_psel             in   1      APB select
+apb_penable          in   1      APB enable
+apb_pwrite           in   1      APB write
+apb_paddr            in   12     APB byte address; bits 1:0 are ignored
+apb_pwdata           in   32     APB write data
+apb_prdata           out  32     APB read data
+apb_pready           out  1      APB ready
+apb_pslverr          out  1      APB error
+scan_en              in   1      scan shift enable
+test_mode            in   1      test mode, forces clock gates open
+scan_in              in   9      chain inputs; chain 8 is the ``pclk`` chain
+scan_out             out  9      chain outputs
+===================  ===  =====  =============================================
+
+Both streams follow the usual valid/ready rule: a beat moves in a cycle where
+valid and ready are both high, and a source never withdraws a beat or changes
+it while valid is high and ready is low. ``out_valid`` never waits for
+``out_ready``. ``in_ready`` may depend on the state of the queues but not on
+``in_valid`` in the same cycle.
+
+APB follows AMBA APB with wait states. Local registers answer with no wait
+state; registers that live in the core domain answer after the handshake with
+the core (about 4 ``pclk`` cycles).
+
+Register map
+------------
+
+=======  ===========  ====  =====  ===============================================
+offset   name         type  core   meaning
+=======  ===========  ====  =====  ===============================================
+0x000    CTRL         RW    write  bit 0 EN: the core takes input; reset 0
+0x004    RATE         RW    both   bits 3:0 SEL: codebook for new blocks; reset 0
+0x008    ARM_BLOCK    RW    no     block number at which the armed change applies
+0x00C    ARM          RW    write  bits 3:0 CB: arms a change to codebook CB
+0x010    STATUS       RW    both   see below
+0x014    CORE         RO    no     bit 0 IN_RESET, bit 1 READY
+0x018    BLOCKS_IN    RO    read   blocks started by the distributor
+0x01C    BLOCKS_OUT   RO    read   blocks completed on ``out_data``
+0x040    HDR[0..15]   RW    write  codebook headers, at 0x040 + 4c
+0x080    CB_ADDR      RW    no     bits 7:0 store address {c, e}
+0x084    CB_DATA0     RW    no     store word bits 31:0
+0x088    CB_DATA1     RW    no     store word bits 63:32
+0x08C    CB_CMD       WO    write  bit 0 WRITE, bit 1 READ
+=======  ===========  ====  =====  ===============================================
+
+The column "core" says which accesses need the core domain. Such an access
+completes with PSLVERR at once while ``CORE.IN_RESET`` is set, and waits while
+``CORE.READY`` is clear. Every other offset reads as zero and completes with
+PSLVERR. Reads of CB_CMD return zero.
+
+STATUS holds bit 0 ARMED (an arming is pending), bit 1 LATE (an arming came
+after its block had started; sticky, cleared by writing 1) and bit 2 IDLE (no
+block anywhere in the core). Writes to other bits are ignored.
+
+CORE is read in the ``pclk`` domain. IN_RESET is the core reset, synchronized
+into ``pclk``. READY is set once the core has taken the configuration copy that
+follows a reset, and it is clear while IN_RESET is set.
+
+Register behaviour
+------------------
+
+- CTRL.EN = 0 stops the distributor at the next block boundary and drops
+  ``in_ready``; blocks already taken finish and reach ``out_data``.
+- RATE.SEL selects the codebook of every block that the distributor starts
+  from then on. A write while CTRL.EN = 1 completes with PSLVERR and changes
+  nothing; use ARM instead. A read returns the codebook that the distributor
+  applies to its next block.
+- A write to ARM sends {ARM_BLOCK, CB} to the core. If block ARM_BLOCK has not
+  been started when it arrives, the arming is pending (STATUS.ARMED) until the
+  distributor starts that block, which then and every later block use codebook
+  CB, and RATE reads CB. If that block has already started, the arming is
+  dropped and STATUS.LATE is set. Block numbers count from 0 at the end of a
+  core reset and wrap at 2^32; "already started" means that ARM_BLOCK minus
+  the number of the next block is negative as a 32-bit signed number. A
+  second arming replaces a pending one.
+- A write to HDR[c] completes with PSLVERR and changes nothing when c is in
+  use, BITS is 0, BITS is above 300 (K2 = 0) or 600 (K2 = 1), or NENT is above
+  16. Codebook c is in use when it is RATE.SEL, is the codebook of a pending
+  arming, is held in any partition's codebook registers, or is the codebook of
+  a block in a staging FIFO or input queue. A partition keeps the last
+  codebook it loaded until a block with another codebook reaches it, so after
+  a rate change the old codebook stays in use until every partition has
+  moved on.
+- CB_CMD.WRITE writes {CB_DATA1, CB_DATA0} to the store at CB_ADDR. It
+  completes with PSLVERR and changes nothing when the codebook is in use, LEN
+  is outside 1 to 9 or CNT is outside 1 to 12. CB_CMD.READ loads CB_DATA1 and
+  CB_DATA0 from the store. Both bits set is an error. The store keeps its
+  contents through both resets; it has no reset value.
+- The codebook loader has priority over APB on the store. An APB store access
+  that meets a load waits, so its completion is later but its outcome is the
+  same.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously at the pins and
+synchronized in their own domains, with two ``clk`` or ``pclk`` edges of
+latency. Either can be asserted alone.
+
+A core reset drops every block in the core: staging FIFOs, input queues,
+pipelines, output buffers and the interleaver. Block counters, the pending
+arming, STATUS.LATE and every partition's codebook valid bit are cleared.
+``in_ready`` and ``out_valid`` are low during the reset. The APB registers keep
+their values. When the reset ends, the APB side copies CTRL, RATE and the 16
+headers into the core, and sets CORE.READY when the copy is done; ``in_ready``
+stays low until then. The first block taken after the reset is block 0, and
+its first amplitude is amplitude 0 of the next ``out_data`` beat.
+
+An APB reset returns every APB register to its reset value: CTRL, RATE,
+ARM_BLOCK, ARM, CB_ADDR and the CB_DATA words to zero, and each HDR[c] to
+BITS = 300, K2 = 0, NENT = 0 (uniform 16-QAM). ``apb_pready`` is low during
+the reset. When it ends, the APB side sends CTRL.EN = 0 to the core before it
+serves any core access, so the core finishes the blocks it has taken and stops.
+The core keeps its copies of RATE and the headers; later writes replace them.
+
+pcdm_matcher ports
+------------------
+
+Every partition port is registered inside the partition, inputs at the first
+edge and outputs from a flip-flop, so each crossing between the top and a
+partition has a whole cycle less the wire.
+
+=============  ===  =====  ===================================================
+port           dir  width  meaning
+=============  ===  =====  ===================================================
+clk            in   1      core clock
+rst_n          in   1      core reset from the top's synchronizer, active low
+q_valid        in   1      a word for the input queue
+q_data         in   64     the word; bit 0 is the earliest bit
+q_sob          in   1      the word is the first of a block
+q_cb           in   4      the block's codebook, valid with ``q_sob``
+q_ready        out  1      the queue can take words
+cb_req         out  1      the partition asks for codebook ``cb_req_cb``
+cb_req_cb      out  4      the codebook asked for
+cb_valid       in   1      a codebook beat for this partition
+cb_addr        in   5      0 for the header, 1 to 16 for entries 0 to 15
+cb_data        in   64     header (``HDR`` format) or entry
+ob_rd          in   1      read the next aligned pair of the oldest block
+ob_data        out  128    {odd word, even word} of the pair read
+ob_done        out  1      one-cycle pulse: a block is complete in the buffer
+st_cb_valid    out  1      the codebook registers hold a loaded codebook
+st_cb_held     out  4      the codebook in the registers
+st_cb_tags     out  16     bit c: a block of codebook c is in the queue
+st_busy        out  1      a block is in the queue, pipeline or buffer
+scan_en        in   1      scan shift enable
+test_mode      in   1      test mode
+scan_in        in   8      chain inputs
+scan_out       out  8      chain outputs
+=============  ===  =====  ===================================================
+
+Queue. A block arrives as ceil(B/64) words, the first with ``q_sob`` and its
+codebook. Bits past B in the last word are zero. The top may write in any
+cycle in which it sees ``q_ready`` high; the partition keeps enough room in
+reserve for the writes still in flight when ``q_ready`` falls. ``q_ready`` also
+falls when the partition cannot track another block.
+
+Codebook load. ``cb_req`` rises when the block at the head of the queue has a
+codebook other than the one held, or none is held. The top answers with 17
+beats on consecutive cycles, header first (``cb_addr`` = 0) and then entries 0
+to 15. ``cb_req`` falls within two cycles of the first beat and stays low
+until the last beat has arrived. The codebook becomes valid after the last
+beat. A partition never loads while a block that uses its codebook is still in
+its pipeline.
+
+Output buffer. The partition writes each block as ten 64-bit words of 32
+amplitudes, amplitude j of the block in word j/32, bits 2(j mod 32)+1 and
+2(j mod 32). The tenth word holds amplitudes 288 to 299 in bits 23:0; its
+other bits are zero. ``ob_done`` pulses once for each block completed. The top
+reads a block as five pairs by pulsing ``ob_rd`` five times, with any gaps;
+``ob_data`` holds the pair exactly three cycles after ``ob_rd`` was high at the
+pins. After the fifth read of a block the next ``ob_rd`` starts the next block.
+The top never reads a block before its ``ob_done``. The ``st_`` outputs and
+``ob_done`` are only for the top and carry no timing promise beyond one cycle.
+
+Requests that meet
+------------------
+
+==============================  =================================================
+meeting                         outcome
+==============================  =================================================
+APB store access and loader     the loader goes first; the APB access waits
+on one store bank
+arming and the block start it   if the arming reaches the core in the cycle that
+names                           block ARM_BLOCK starts, it is late
+queue write and queue read      the write goes first; the read waits a cycle
+output buffer write and read    the read goes first; the write waits in its FIFO
+HDR or store write and a load   refused while the codebook is in use, so the
+of the same codebook            load always sees one version
+core access during core reset   PSLVERR at once, nothing changes
+core access after core reset    waits until CORE.READY, then as usual
+access during APB reset         not taken
+first access after APB reset    local registers at once; core accesses wait
+                                until CTRL.EN = 0 has reached the core
+two requests of partitions for  served one at a time, lowest partition first
+the loader
+==============================  =================================================
