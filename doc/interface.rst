@@ -116,7 +116,9 @@ scan_out             out  9      chain outputs
 Both streams follow the usual valid/ready rule: a beat moves in a cycle where
 valid and ready are both high, and a source never withdraws a beat or changes
 it while valid is high and ready is low. ``out_valid`` never waits for
-``out_ready``. ``in_ready`` may depend on the state of the queues but not on
+``out_ready``. When CTRL.EN is 0 and every block taken has reached the interleaver,
+the last partial beat is completed with zero amplitudes and sent, and the
+block taken after EN returns to 1 starts at amplitude 0 of a new beat. ``in_ready`` may depend on the state of the queues but not on
 ``in_valid`` in the same cycle.
 
 APB follows AMBA APB with wait states. Local registers answer with no wait
@@ -196,7 +198,8 @@ Resets
 
 ``rst_n`` and ``presetn`` are asserted asynchronously at the pins and
 synchronized in their own domains, with two ``clk`` or ``pclk`` edges of
-latency. Either can be asserted alone.
+latency. Either can be asserted alone. A reset must be held low for at least
+eight cycles of its clock, with the clock running.
 
 A core reset drops every block in the core: staging FIFOs, input queues,
 pipelines, output buffers and the interleaver. Block counters, the pending

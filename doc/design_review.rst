@@ -1,0 +1,140 @@
+Design review
+=============
+
+The architecture plan was reviewed once before design work, from the
+requirements and the plan alone. Each fault was worked through a concrete
+case, and only faults that could be shown that way are listed. The
+specification carries every fix.
+
+In the table, "case" is the failing case in short, "severity" is serious for
+a fault that breaks the function or a target and minor otherwise, "fix" is
+the change made or the reason for none, and "covered by" names the bench
+run (``test=`` plusarg of the top testbench) or the check that shows the fix.
+A later change to the architecture is reviewed in the same way and added
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The framing loop compared the window's total of (k*n - l) with D. With
+       k = 1 and D = 4, a window of "0" (6 amplitudes, +5) then "100"
+       (1 amplitude, -2) has a total of 3 and was taken whole, although the
+       rule switches at its first codeword.
+     - serious
+     - Each segment carries its total T and its highest running sum M,
+       composed as (T1 + T2, max(M1, T1 + M2)), and the loop compares M
+       with D.
+     - ``test=negative`` (entries with k*n < l, every block checked against
+       the model)
+   * - DR-2
+     - One two-word read cannot fill most output beats. Block 1 starts at
+       amplitude 44 of beat 4, so beat 5 needs its amplitudes 20 to 83, in
+       three words. This happens in 7 blocks of 8.
+     - serious
+     - Blocks start at even word addresses and reads are aligned pairs with
+       no bank mux after the access. The interleaver keeps a residue of up
+       to 63 amplitudes. Latency is 3 cycles from the SRAM read edge, 4 for
+       a residue amplitude.
+     - ``test=workload`` (all eight block phases), ``test=stalls``, the
+       read-to-output latency check
+   * - DR-3
+     - A window that yields more than 64 amplitudes lost the rest. At the
+       90-bit codebook a window yields about 100, and within the entry
+       limits up to 384.
+     - serious
+     - A window of more than 32 amplitudes is sent on in several passes
+       while the stages ahead of it wait, and a part word is carried into
+       the next window's output.
+     - ``test=codebooks`` (90-bit codebook), ``test=limits`` (1-bit prefixes
+       of 12 amplitudes)
+   * - DR-4
+     - The rate budget left out the 600-bit codebook and the stalls. At
+       W = 25 a 600-bit block takes 25 cycles, 48 amplitudes a cycle. A
+       ten-word write burst stops queue reads long enough to empty the
+       prefetch, and pair reads stall the packer about three cycles a
+       block.
+     - serious
+     - W is chosen among the widths that meet 50 amplitudes a cycle at
+       every codebook with stalls. The prefetch FIFO holds six words, and a
+       four-word write FIFO sits ahead of the output buffer.
+     - ``test=workload`` (570 bits) and ``test=uniform`` (600 bits), each at
+       least 50,000 amplitudes per 1,000 cycles
+   * - DR-5
+     - At B = 90 one input beat can touch three blocks. Beat 2 holds the end
+       of block 2, all of block 3 and the start of block 4, for three
+       partitions, and the distributor has two lanes.
+     - serious
+     - Such a beat is taken over two cycles, with ``in_ready`` low in the
+       second.
+     - ``test=short_blocks`` (90-bit codebook over every start phase)
+   * - DR-6
+     - A rate change reached the core at a cycle set by the ``pclk`` phase,
+       so it landed after block n in one run and n + 1 in another.
+     - serious
+     - A rate change is armed with the block number at which it applies.
+       The distributor switches exactly there and flags a late arming.
+     - ``test=rates`` (changes at stated blocks, and a late arming)
+   * - DR-7
+     - A core reset alone hung or repeated APB accesses. A store write raised
+       during the reset was never acknowledged, a reset could clear an
+       acknowledge before ``pclk`` saw it, and the core's copies of the rate
+       and headers went stale.
+     - serious
+     - A synchronized core-in-reset level in ``pclk`` makes core accesses
+       complete with ``apb_pslverr``. The core takes a request only after
+       seeing it low once, and the rate and headers are copied in again
+       before ``in_ready`` rises.
+     - ``test=core_reset`` (mid-traffic with an access pending, and an
+       access in the first cycle after the reset)
+   * - DR-8
+     - Partitions reloaded only when the codebook index changed. Rewriting
+       header 14 from 570 to 510 bits while it was selected made the
+       distributor cut 8-word blocks while partitions read 9, and a store
+       write during a load gave partitions different tables.
+     - serious
+     - Each partition keeps a codebook valid bit that reset clears. Writes to
+       a codebook that is selected, armed, held or tagged on a queued block
+       are refused with ``apb_pslverr``.
+     - ``test=apb_errors`` (rewrites of an in-use header and entry, output
+       unchanged), ``test=core_reset`` (first block after the reset)
+   * - DR-9
+     - Four-word lane FIFOs could not carry the 600-bit codebook. After four
+       waiting words a beat fits every other cycle, and the input ran at 92
+       bits a cycle (46 amplitudes).
+     - serious
+     - Six words a lane, with ``in_ready`` counting the write of the cycle
+       itself.
+     - ``test=uniform``
+   * - DR-10
+     - The partition estimate is low for the planned datapath. Detectors,
+       selects, totals, chains, compaction and scan flops come to about
+       25,400 cells before control, so about 30,000 a partition and 132,000
+       in all.
+     - serious
+     - W is chosen by the rule in the specification. If the partition is
+       still off the estimate, the planned size is corrected with the
+       figures, and the outlines are derived from the first synthesis.
+     - first synthesis run record in runs/ (cell count by unit)
+   * - DR-11
+     - The FEC output budget was said to fail once the top's flops are
+       balanced to the partitions' insertion delay (about 588 ps against
+       520).
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port registers,
+       so insertion cancels. The clock plan keeps each bus's registers within
+       30 ps of their mean and states insertion targets.
+     - sign-off timing (port budgets and clocks) at every corner, and the
+       flat timing script
+   * - DR-12
+     - Entry fields can encode a length of 0 or above 9 and a count of 0 or
+       above 12, and a zero-length prefix never leaves its offset.
+     - minor
+     - Such entry writes are refused with ``apb_pslverr``.
+     - ``test=apb_errors`` (bad entries)

@@ -1,0 +1,613 @@
+Alchiba-DM specification
+========================
+
+Alchiba-DM is the transmit distribution matcher of a 100 GBaud
+dual-polarization coherent DSP. The chip carries eight of them, two for each
+real dimension. The block takes the payload bit stream from the framer and
+maps it into blocks of 300 two-bit amplitude indices for the FEC encoder.
+Each block is shaped by one of 16 programmable prefix-free codebooks. Fifteen
+of them are the shaping rates of 90 to 570 bits a block from "FPGA
+Implementation of Prefix-Free Code Distribution Matching for Probabilistic
+Constellation Shaping" (section 2, Table 1), and one more slot serves for
+uniform mapping of up to 600 bits. The symbol rate does not change with the
+shaping rate, so the block must deliver at least 50 amplitudes a cycle at
+every codebook.
+
+The design targets ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C),
+with hold also closed at FF. It is hardened in two levels. The top level
+``pcdm_top`` holds the input distributor, the codebook store and its loader,
+the APB registers and the output interleaver. Four copies of the matcher
+partition ``pcdm_matcher`` (``u_matcher0`` to ``u_matcher3``) do the mapping,
+and block i goes to partition i mod 4. The ports, stream formats, codebook
+format, registers and the outcome of requests that meet are defined in the
+Interface document. This page explains how the design meets it and derives
+its sizes and margins.
+
+Normal operation
+----------------
+
+Software loads the codebooks over APB, selects one with ``RATE`` and sets
+``CTRL.EN``. From then on the framer streams 128 bits a beat and the FEC
+encoder receives 64 amplitudes a beat. Rate changes are armed in advance for
+a stated block number, so both ends of the link switch on the same block.
+
+As an example, take the 570-bit codebook from reset. Block 5 is bits 2,850 to
+3,419 of the stream, which is bit 34 of beat 22 up to bit 91 of beat 26. The
+distributor writes it into the queue of ``u_matcher1`` as nine 64-bit words,
+the last six bits zero. The partition maps it to 300 amplitudes and writes
+them to its output buffer as ten words. The interleaver then sends them as
+amplitudes 1,500 to 1,799 of the output stream, from amplitude 28 of beat 23
+to amplitude 7 of beat 28.
+
+::
+
+   framer -> distributor ==q_==> u_matcher0..3 ==ob_==> interleaver -> FEC
+                                      ^
+                                      | cb_ (one bus for all four)
+   APB -> APB registers -> core registers, codebook store, loader
+
+Top level
+---------
+
+Input distributor
+~~~~~~~~~~~~~~~~~
+
+The distributor cuts the stream into blocks of B bits of the codebook that
+applies, left-aligns each block to a 64-bit word and writes it into the queue
+of partition i mod 4 with its codebook index (``q_sob``, ``q_cb``). It has
+two write lanes, even blocks on lane 0 (partitions 0 and 2) and odd blocks on
+lane 1 (partitions 1 and 3), so a beat that ends one block and starts the
+next writes two partitions in the same cycle. Each lane has a staging FIFO
+of six words. ``in_ready`` is a flop, computed a cycle ahead from the lane
+credits and counting the words that each lane writes in that cycle. At
+B = 90 a single beat can touch three blocks (beat 2 holds the end of block
+2, all of block 3 and the start of block 4). Such a beat is finished in a
+second cycle with ``in_ready`` low. At 90 bits a block the framer needs only
+15 bits a cycle, so this costs nothing.
+
+The distributor counts blocks from 0 after a core reset. An armed rate
+change carries the block number at which it applies, and the distributor
+switches at that block, whatever the ``pclk`` phase. An arming that
+arrives after its block has started is dropped and flagged as late.
+
+Codebook store and loader
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store holds 16 codebooks of 16 entries, one 64-bit word per entry, at
+address {c, e}. It is built from two 128x64 banks, with bank = address bit 0,
+and keeps the one-cycle read latency of a single memory. The bank mux sits in
+the cycle after the read edge, behind the 218 ps access.
+
+A partition that needs a codebook raises ``cb_req``. The loader serves one
+partition at a time, lowest first, and answers with 17 beats on consecutive
+cycles on the ``cb_`` bus that all four partitions share. The header beat
+comes from the core's copy of ``HDR[c]`` and the entry beats come from the
+store. Register accesses use the store only in cycles that the loader leaves
+free. The store has no reset, so entries at NENT and above can hold any value
+(unknown in simulation). The partition loads all 16, and its detectors and
+compaction ignore those past NENT.
+
+APB block and its crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block runs on ``pclk``. Local registers answer with no wait
+state. An access that needs the core goes through a four-phase
+request/acknowledge handshake, with its operation, address and data held
+stable until the acknowledge is seen. Request and acknowledge each cross
+through ``pcdm_sync``, and the held payload is sampled only after the
+synchronized request, so it needs no synchronizer. A core access
+takes about four ``pclk`` cycles.
+
+The core registers execute each request against the core's copies of
+``CTRL``, ``RATE`` and the headers. They also hold the block counters and
+the pending arming and make the in-use check. A codebook is in use when it is
+the core's selection or pending arming, is held or tagged in any partition
+(``st_cb_held``, ``st_cb_valid``, ``st_cb_tags``), or sits in a staging
+FIFO. A lane keeps a block's codebook in its set for four cycles after the
+first word was written, to cover the time before the partition shows it in
+``st_cb_tags``.
+
+The core flags its reset with a level that crosses into ``pclk``
+(``CORE.IN_RESET``). While it is set, any access that needs the core, new
+or already waiting, completes at once with ``apb_pslverr``. After a core
+reset the core takes a request only once it has seen the request low, so a
+request left high across the reset is not served twice. The APB side then
+copies the 16 headers, ``RATE`` and ``CTRL`` into the core, and ``in_ready``
+stays low until that copy is done (``CORE.READY``). After an APB reset alone
+it first sends ``CTRL.EN = 0`` and serves no core access before that.
+
+Output interleaver
+~~~~~~~~~~~~~~~~~~
+
+The interleaver emits blocks in input order, block i from partition i mod 4,
+as one continuous stream of 64 amplitudes a beat. Since 300 is not a multiple
+of 64, block i starts at amplitude 44i mod 64 of its beat. Unless that is a
+multiple of 32 (one block in eight), a beat needs parts of three words of
+the block. Reads are therefore aligned pairs (``ob_rd``, 64 amplitudes, 44
+for a block's last pair), and the amplitudes past the beat wait in a residue
+of up to 63. Each issue makes one beat. When a block's last pair
+cannot fill the beat, pair 0 of the next block is read from the next
+partition in the same cycle. The beats go through a six-beat skid buffer in
+front of ``out_data``, and the issue logic keeps at most seven beats in
+flight.
+
+The stream has no gaps, so while ``CTRL.EN`` is set a beat that holds the
+tail of a block waits for the next block. When ``CTRL.EN`` is clear and
+neither the distributor nor the partition due next holds a block for 15
+cycles, that beat is sent with zero fill. The next block after the stop
+then starts at amplitude 0 of a new beat, as after a core reset.
+
+Matcher partition
+-----------------
+
+Every partition port is registered inside the partition. The partition
+also registers ``rst_n`` once more, so it leaves reset one cycle after the
+top.
+
+Input queue and prefetch FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue is one 128x64 SRAM used as a circular buffer of block-aligned
+words. A block of B bits takes ceil(B/64) words (two at 90 bits, nine at 570
+and ten at 600). Writes from the distributor take the port first, and a read
+is issued only in a cycle without a write. A prefetch FIFO of six words in
+flops sits between the queue and the window, so the window keeps running
+through a burst of writes.
+
+The worst case is a ten-word write burst followed by the one-cycle read
+latency. In those 11 cycles the window takes 11 x W bits and still needs its
+8 bits of lookahead, so the FIFO must hold (10 + 1) x W + 8 bits when the
+burst starts. At W = 32 that is 360 bits, and six words give 384. The same
+sum is 382 bits at W = 34 and 404 at W = 36, so W = 36 would need a seventh
+word. The window's four-word queue adds to this margin.
+
+The codebook index of each block goes into a tag FIFO of 16 entries, which
+also drives ``st_cb_tags``. ``q_ready`` keeps four words in reserve, because
+it leaves through the partition's output flop and the top's input flop, and
+a write comes back through two more flops. It also falls when 16 blocks are
+tracked. The first word of a block waits in the prefetch FIFO until the
+codebook registers hold that block's codebook.
+
+Sliding window and detector array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window advances a fixed W bits a cycle (W = 32 planned, 24 to 36 allowed,
+even) and carries 8 bits of lookahead, so it is W + 8 bits wide. A 9-bit
+codeword that starts at the last offset of a window ends in the lookahead.
+The reference paper detects codewords with a parallel factor of W - U + 1
+(section 3), so with prefixes of up to U = 9 bits it would advance only 24
+bits a cycle at W = 32. The lookahead lets our window advance the full W
+bits.
+
+Each block starts a new window at its first bit, because blocks are word
+aligned in the queue, so a block takes ceil(B/W) windows. Bits at or past B
+are cleared and marked as missing, and a missing bit matches neither a one
+nor a zero, so a prefix that runs past the block never matches.
+
+One detector sits at each of the W offsets. It compares the bits there with
+the first NENT entries and keeps the lowest matching index. A second stage
+turns the index into the entry's length, count and k*n - l, and an offset
+without a match gets a count of 0.
+
+The active codebook is held in flops, 48 bits an entry, with a valid bit
+that reset clears. A load is requested when the block at the head of the
+queue has another codebook, or none is held, and the engine has no block of
+the old one left. The valid bit is cleared when ``cb_req`` rises and set by
+the last of the 17 beats, so the queue feeds nothing from a half-loaded
+codebook.
+
+Chain selection and framing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Which offsets start a codeword depends on where the previous window's last
+codeword ended. That entry offset s is 0 to 8. Each offset is a one-bit
+segment, and for each segment and each s the engine computes the exit
+offset, the sum T of k*n - l along the chain, its highest running sum M
+(never below 0), whether the chain meets an offset without a match, and the
+mask of codeword starts. A binary tree composes neighbours, one level per
+pipeline stage (five at W = 32), with the exit of the left segment picking
+the entry of the right one. T and M compose as (T1 + T2, max(M1, T1 + M2)).
+
+The framing rule itself (numbered steps, D0 = 300k - B) is in the Interface
+document, section "Mapping of one block". The hardware keeps the room
+D = D0 - S, where S is the running sum of the codewords taken so far in the
+block. Entries with k*n < l exist, so S can fall as well as rise and the
+window's total alone is not enough. For example, with k = 1 and D = 4, a
+window that starts with codeword "0" (6 amplitudes, +5) followed by "100"
+(1 amplitude, -2) has T = 3 but M = max(5, 5 - 2) = 5. It cannot be taken
+whole, and the block switches at its first codeword, as the rule requires.
+
+The framing loop is the only recurrence in the design. In one cycle it picks
+the tree's result for the current entry offset (a 9-to-1 mux), takes the
+whole window when the chain has no unmatched offset and M <= D, and updates
+the entry offset and D = D - T. The first window that fails is marked as the
+switch window, and the later windows of the block are uniform. Three stages
+after the loop find the exact switch point. Prefix sums of the counts give
+each codeword's first amplitude, the running sum after each codeword is
+tested against the room, and offsets from the first failure on carry
+uniform amplitudes, one for every k bits.
+
+Compaction network and packer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window can yield far more than 32 amplitudes (about 100 at the 90-bit
+codebook, and 12 x W with 1-bit prefixes of 12 amplitudes). The splitter
+therefore sends it on in passes while the stages ahead of it wait. Pass q
+takes the items that start in amplitudes 16q to 16q + 15 of the window, and
+the last pass takes the rest, so no pass carries more than 32 amplitudes. A
+window of n amplitudes takes one pass when n <= 32 and ((n - 17) >> 4) + 1
+passes otherwise.
+
+The compaction network turns each offset of a pass into an item (a
+codeword's amplitudes, one uniform amplitude, or nothing) and joins
+neighbours in a binary tree, shifting the right item up by the left item's
+count. It does two tree levels a stage. The network shifts up to W items of
+up to 24 bits and is the most wire-bound structure of the partition. The
+packer appends each pass to the part word carried from the block's earlier
+passes and writes a word of 32 amplitudes as soon as it is full, at most one
+a cycle. The tenth word leaves with its first 12 amplitudes, and anything
+the block still sends after it is dropped. A block that ends short of ten
+words is filled with zero amplitudes.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The buffer is two 128x64 banks with bank = word address bit 0 and the same
+one-cycle read latency as a single memory. Block slot s is words 10s to
+10s + 9, so each block starts at an even address and the 256 words hold
+25 slots. An ``ob_`` read is an aligned pair, one word from each bank, so no
+bank mux follows the access. Words from the packer pass through a four-word
+write FIFO. Reads take both banks, and a write waits for a cycle without a
+read, so interleaver reads do not stall the engine directly.
+
+Pipeline
+~~~~~~~~
+
+At W = 32 the engine has 17 register stages from the window to the packer's
+output word:
+
+=====  ========================================================
+stage  work
+=====  ========================================================
+1      window extraction and block-end mask
+2-3    detectors, then entry lookup
+4-8    chain tree, one level a stage
+9      framing loop
+10-12  prefix sums, running-sum test, switch point and slots
+13     pass splitter
+14-16  compaction tree, two levels a stage
+17     packer
+=====  ========================================================
+
+The chain tree has ceil(log2 W) levels, so W = 34 and 36 add a stage. All
+stages move together on one advance signal. Everything behind the splitter
+stops when the packer cannot take a pass, and everything ahead of it also
+stops while a window is still being sent in passes. That signal has the
+largest fan-out of the partition, so it is decoded from flops alone (the
+packer's output state, the output buffer's ready and the splitter's pass
+count), which leaves most of the cycle for its buffer tree.
+
+Flow control
+------------
+
+Flow control is valid/ready from end to end. A full output buffer stalls the
+engine, a full queue stops the distributor, and ``in_ready`` falls. On the
+output side ``out_valid`` falls whenever the next beat is not complete, for
+example while the interleaver waits for a block that a partition has not
+finished.
+
+A rate change makes each partition reload when the first block of the new
+codebook reaches the head of its queue. The partition first drains the old
+blocks from its engine, then takes the 17 load beats, so it loses about the
+pipeline depth plus 20 cycles once for each change.
+
+Rates and latencies
+-------------------
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The block must sustain at least 50 amplitudes a cycle at every codebook,
+with the framer always valid and ``out_ready`` high. The FEC bus carries at
+most 64. With four partitions each must then finish a block every
+4 x 300 / 50 = 24 cycles. The framer supplies 128 bits a cycle, and at 50
+amplitudes a cycle the block reads 95 bits a cycle at 570 bits a block and
+100 at 600.
+
+A partition spends ceil(B/W) windows on a block, plus f cycles of fill and
+stalls (block start, codebook switch, queue and buffer collisions), which we
+allow at 3. The 600-bit uniform codebook is the worst case and sets the
+smallest W. With f = 3:
+
+====  ==============  =============  ==============  =============
+W     570 b windows   amps a cycle   600 b windows   amps a cycle
+====  ==============  =============  ==============  =============
+24    24              44.4           25              42.9
+26    22              48.0           24              44.4
+28    21              50.0           22              48.0
+30    19              54.5           20              52.2
+32    18              57.1           19              54.5
+34    17              60.0           18              57.1
+36    16              63.2           17              60.0
+====  ==============  =============  ==============  =============
+
+So W = 30 is the smallest width that meets 50 amplitudes a cycle at both
+codebooks with that allowance. At W = 32 a 570-bit block takes about 21
+cycles and a 600-bit block about 22, 3 and 2 cycles inside the limit of 24.
+W is chosen after the first synthesis among the widths that meet the rate in
+the sustained workload, as the one nearest the partition's cell estimate. If
+the partition is still off the estimate there, the size is corrected with
+the figures, and the design is neither padded nor cut.
+
+At the 16-QAM codebooks the windows are few but rich, and the splitter sets
+the pace. Worked through with the test codebooks on random data, a block at
+90 to 270 bits takes about 15 to 16 passes on average and 18 at most at
+W = 32, fewer than the 19 windows of the 600-bit codebook. The 64-QAM
+windows stay under 32 amplitudes and take one pass each.
+
+The top testbench measures the rate. Its workload run prints
+``FIGURE amps_per_kcycle N`` at the 570-bit codebook, and a second run
+prints ``FIGURE amps_per_kcycle_uniform N`` at the 600-bit codebook. N is
+the number of amplitudes of whole blocks delivered between two block ends at
+least 100 blocks apart, per 1,000 cycles, with ``out_ready`` high and the
+framer always valid. Both must be at least 50,000.
+
+Port loads
+~~~~~~~~~~
+
+========================  ====================================================
+resource                  load at 50 amplitudes a cycle
+========================  ====================================================
+framer bus                95 of 128 bits a cycle (570 b), 100 (600 b)
+FEC bus                   50 of 64 amplitudes a beat
+queue port, a partition   9 or 10 writes and as many reads in 24 cycles,
+                          75% busy at 570 b and 83% at 600 b
+output buffer             10 word writes and 5 pair reads in 24 cycles
+``cb_`` bus               17 beats for each partition on a codebook change
+========================  ====================================================
+
+Output latency
+~~~~~~~~~~~~~~
+
+From an output buffer read to the amplitude on ``out_data`` the limit is 6
+cycles. The path is as follows, counting clock edges from the interleaver's
+request flop.
+
+====  ===============================================================
+edge  step
+====  ===============================================================
+0     the interleaver's request flop drives ``ob_rd``
+1     the partition's port register takes ``ob_rd``
+2     SRAM read edge, both banks
+3     the partition's output flop drives ``ob_data``
+4     the interleaver's pair register takes ``ob_data``
+5     ``out_data`` holds the first amplitude of the pair
+====  ===============================================================
+
+An amplitude of the pair that does not fit the current beat waits in the
+residue and leaves one beat later. So the latency from the SRAM read edge is
+3 cycles for the first amplitude of a pair and 4 for one held in the
+residue, and counted from the request flop it is 5 and 6. The residue case
+uses the whole limit. A register added anywhere between the request flop and
+``out_data`` would break it, so long wires on this path are fixed by
+placement and buffering. The figures assume ``out_ready`` high, since a beat
+held in the skid buffer delays everything behind it.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are asserted asynchronously at the
+pins, synchronized in their domains by ``pcdm_reset_sync`` and used
+synchronously, because the ASAP7 scan flops have no asynchronous reset. The
+synchronizer has no reset, so both assertion and release reach
+the top's logic two edges after the pin, and the partitions one edge later.
+A reset must be held low for at least 8 cycles of its clock, with the clock
+running. ``in_ready`` and ``out_valid`` are low from the third ``clk`` edge
+after ``rst_n`` falls, and a beat that moved before that is dropped with the
+rest of the core's contents. No port takes a transfer while the logic behind
+it is in reset.
+
+==========  ==================================================================
+reset       effect
+==========  ==================================================================
+core alone  All blocks in the core are dropped: staging FIFOs, queues,
+            engines, output buffers and the interleaver. Block counters, the
+            pending arming, ``STATUS.LATE`` and the codebook valid bits are
+            cleared. ``in_ready`` and ``out_valid`` are low, the APB
+            registers keep their values, and core accesses complete at once
+            with ``apb_pslverr``. After release the configuration is copied
+            in again and ``in_ready`` rises only when ``CORE.READY`` is set.
+            The first block taken is block 0, and it starts a new output
+            beat.
+APB alone   The APB registers return to their reset values, and ``apb_pready``
+            is low. The core keeps running. After release the APB side first
+            sends ``CTRL.EN = 0``, so the core finishes the blocks it has
+            taken and stops. It keeps its copies of ``RATE`` and the headers
+            until they are written again.
+both        The two effects above together. The codebook store keeps its
+            contents through either reset.
+==========  ==================================================================
+
+Note that after an APB reset alone the ``HDR`` registers read as uniform
+16-QAM while the core still holds the old headers. Software should write the
+headers again, or reset the core as well, before it sets ``CTRL.EN``.
+
+Clocks, crossings and test
+--------------------------
+
+``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in ``shift``. ``pclk`` runs
+at 100 MHz in both modes and is asynchronous to ``clk``. The only crossings
+are the APB request and acknowledge, the core status levels and the held
+payload behind them, all through ``pcdm_sync``. Paths from held data to its
+capture flops are bounded to one ``clk`` period in both directions, which
+the two synchronizer flops on the request or acknowledge cover, and carry no
+hold check.
+
+Every flop is a scan flop. The clock gates (``pcdm_clock_gate``, an ICG with
+its test enable on ``test_mode``) gate the codebook registers, the prefetch
+FIFO, the engine stages, the staging FIFOs, the write FIFO and the APB
+registers. ``test_mode`` forces all gates open.
+
+Each partition has eight chains in the ``clk`` domain. Top chain i (0 to 7)
+runs through chain i of ``u_matcher0`` to ``u_matcher3`` in turn, with the
+top's ``clk`` flops linked in by the flow. Chain 8 holds the ``pclk``
+flops alone, so no chain crosses between the clocks. In ``shift`` both clocks
+run at 100 MHz and the SRAM enables are held off by ``scan_en`` in
+``pcdm_sram_128x64``, so chain data cannot write a memory. No chain ends on
+the first stage of a synchronizer. The SRAMs are not on the chains.
+
+Memories
+--------
+
+The memory release withdraws the 256x64 macro that the original plan
+used for each output buffer and for the codebook store. Each of those
+memories is rebuilt as two fakeram7_128x64 banks at the same read latency in
+cycles, and no 256x64 instance remains.
+
+==============  =========  =====  ======================================
+memory          level      SRAMs  organization
+==============  =========  =====  ======================================
+input queue     partition  1      128 words, circular, one port
+output buffer   partition  2      256 words, bank = word address bit 0
+codebook store  top        2      256 words, bank = entry address bit 0
+==============  =========  =====  ======================================
+
+That gives three SRAMs a partition and two at the top, 14 in all, each
+behind ``pcdm_sram_128x64``. The macro's pins are all on its west edge in
+M4, with obstructions on M1 to M4. Its Liberty view is typical only and is
+used at all corners with a 10% derate, so any timing figure on an SRAM
+path is an estimate.
+
+Floorplan
+---------
+
+Outlines
+~~~~~~~~
+
+The outlines are estimated from 0.14 um2 a cell, 48% utilization with the
+macros counted as used area, and fakeram7_128x64 at 16.72 x 21.6 um
+(361 um2). The floorplan script derives them again from the synthesized
+area.
+
+=============================  =================  =================
+partition                      24,000 cells       30,000 cells
+=============================  =================  =================
+cell area                      3,360 um2          4,200 um2
+three SRAMs                    1,083 um2          1,083 um2
+core at 48%                    9,257 um2          11,006 um2
+outline at 1:1.5 (portrait)    79 x 118 um        86 x 129 um
+=============================  =================  =================
+
+The four partitions stand in a row along the south edge of the top with
+plain channels of 10 um between them (12 um at most), which is
+4 x 79 + 3 x 10 = 346 um. A strip about 40 um tall along the north edge holds
+all top logic. The top is then about 160 um tall, and its 2.3:1 aspect makes
+it about 370 um wide, which leaves 12 um at each end of the row. With
+30,000-cell partitions the same rule gives about 398 x 171 um.
+
+The strip is sized by the aspect more than by its logic. The top's 12,000
+cells and two SRAMs need about 2,400 um2, or 5,000 um2 at 48%, against some
+14,000 um2 in the strip, and the rest carries the buses. At its middle the
+strip carries about 520 east-west wires (``q_`` of two partitions, ``ob_`` of
+two, ``cb_`` and ``st_``). Its 40 um hold 833 tracks on M4 and 625 on M6, so
+the buses use about a third of those two layers.
+
+Partition
+~~~~~~~~~
+
+All partition signal pins are on the north edge, on M5: ``q_`` on the west
+half, ``cb_``, ``clk``, ``rst_n`` and the test pins in the middle, and
+``ob_`` and ``st_`` on the east half. That is about 320 pins on 79 um, one
+every 250 nm against an M5 pitch of 48 nm. The queue SRAM sits at the
+north-west corner, mirrored so that its pins face east. The two output
+buffer banks are stacked at the north-east corner with their pins facing
+west. The engine fills the core below them. Signals route on M1 to M6. The
+grid is M1 and M2 rails with M5 and M6 straps, the SRAMs' M4 supply bars are
+reached from the M5 straps, and the supply pins are on M6.
+
+Top
+~~~
+
+The distributor and the framer pins are at the west end of the strip. The
+codebook store SRAMs, the loader and the APB block are in its west third,
+with the APB pins on the north edge. The interleaver is at the east end, next
+to the 25 x 25 um keep-out in the north-east corner, and the FEC pins are on
+the east edge below the keep-out. ``clk`` enters at the middle of the north
+edge, and the other control and test pins are on the north edge as well.
+The ``q_`` and ``ob_`` buses run east and west in the strip, so no wire
+crosses the row or enters a channel. Signals route on M1 to M7, and M8 and
+M9 carry a power mesh that drops to the partitions' M6 pins.
+
+The keep-out holds the chip's thermal monitor, with a placement blockage and
+routing blockages on M1 to M5. It crowds the interleaver, the top's busiest
+unit, against the east edge, so that placement is checked early.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop limit is 3% of the supply on each rail, with 1.5 mW taken for
+each 128x64 macro. The drops of the two levels add, so the limit is split
+as 1% inside a partition and 2% at the top. The top is fed at bump sites on
+M9, VDD and VSS alternating, with each rail's bumps 50 um apart. Each site is
+given to sign-off as the source points on the M9 straps under a 16 um pad.
+
+Clock
+~~~~~
+
+The top's tree drives the four partition clock pins and the top's flops
+and SRAMs. Inside a partition the insertion target is 200 ps at the slow
+corner. The top's flops on ``q_``, ``cb_`` and ``ob_`` paths are balanced to
+the arrival at that partition's clock pin plus the partition's insertion
+delay, so a path between the levels sees no skew by design. A flat timing
+script reads all levels together to confirm it.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at each bus's registers, so
+insertion delay does not eat them. The registers of one bus must arrive
+within 30 ps of their mean. Uncertainty is 30 ps for setup and 8 ps for
+hold, and all paths carry 5% derate, early and late.
+
+=========  ======  ===============================  ========  ===========
+bus        edge    ports                            outside   inside
+=========  ======  ===============================  ========  ===========
+framer     west    ``in_data``, ``in_valid``,       400 ps    570 ps
+                   ``in_ready``
+FEC        east    ``out_data``, ``out_valid``,     450 ps    520 ps
+                   ``out_ready``
+APB        north   ``apb_*``                        4 ns      5.97 ns
+scan       north   ``scan_in``, ``scan_out``        5 ns      4.97 ns
+=========  ======  ===============================  ========  ===========
+
+"Inside" is the period less the outside delay and the setup uncertainty,
+with the scan ports at the 100 MHz shift clock (chain 8 against ``pclk``).
+The minimum outside delay is 0 on all ports. ``rst_n`` and ``presetn`` go
+only to their synchronizers, bounded to one ``clk`` period with no hold
+check. ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
+
+Every partition port is registered inside the partition, inputs at the first
+edge and outputs from a flop. A path between the levels is one top flop, the
+wire along the strip and one partition flop, and the top registers its end
+of the ``q_``, ``cb_`` and ``ob_`` paths as well. The partition is
+constrained with half the period outside on each port, which leaves
+470 ps inside for the pin buffer and the wire to the port register. The top
+side then has the other half for its flop's clock-to-output and up to about
+350 um of buffered wire along the strip.
+
+Figures to be filled from runs
+------------------------------
+
+- Chosen W and the fill f, from the cycles a block at 570 and 600 bits in
+  the sustained workload.
+- ``amps_per_kcycle`` and ``amps_per_kcycle_uniform``.
+- Cycles a block at each 16-QAM codebook.
+- Latency from a block's first ``in_data`` beat to its first amplitude on
+  ``out_data``.
+- Cell count by unit at first synthesis, and the partition and top outlines
+  derived from it.
+- Clock insertion delay and skew of the partition and the top.
+- Scan chain lengths.
+- Power of a partition and of the top in the workload, and the static drop
+  of each level.
+- SLVT share of the cells (at most 32%).
