@@ -1,0 +1,35 @@
+# Top level, placed on the partition's views
+
+export DESIGN_NAME := pcdm_top
+export VERILOG_FILES ?= $(wildcard rtl/*.sv)
+export BLACK_BOXES := pcdm_matcher
+export SDC_FILE := flow/constraints/pcdm_top.sdc
+
+# Partition views, written by 'make views LEVEL=pcdm_matcher'
+export BLOCK_DIR := build/pcdm_matcher/views
+export BLOCK_LEFS := $(BLOCK_DIR)/pcdm_matcher.lef
+export BLOCK_SLOW_LIBS := $(BLOCK_DIR)/pcdm_matcher_slow.lib
+export BLOCK_TYPICAL_LIBS := $(BLOCK_DIR)/pcdm_matcher_typical.lib
+export BLOCK_FAST_LIBS := $(BLOCK_DIR)/pcdm_matcher_fast.lib
+
+# Synthesis
+export ABC_PERIOD := 1000
+VT_LIST := L R
+
+# Floorplan
+export FLOORPLAN_TCL := flow/scripts/pcdm_top_floorplan.tcl
+export PDN_TCL := flow/scripts/pcdm_top_pdn.tcl
+export CORE_MARGIN := 1.08
+export STRIP_HEIGHT := 40
+export CHANNEL_WIDTH := 10
+export KEEPOUT_SIZE := 25
+export PIN_LAYER := M5
+export MAX_ROUTING_LAYER := M7
+export SCAN_CHAINS := 8
+
+# Placement
+export PLACE_DENSITY := 0.60
+export NUM_CORES := 8
+
+# Early sign-off checks, on the netlist until the top is placed
+EARLY_INPUT ?= build/pcdm_top/1_synth.v

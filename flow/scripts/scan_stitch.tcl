@@ -1,0 +1,191 @@
+# Scan chains, stitched by location after global placement
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Removes a net that drives nothing any more, with the tie cell on it
+proc drop_unused {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    } elseif {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    }
+  }
+  if {$loads == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc join_input {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    drop_unused $old
+  }
+  $iterm connect $net
+}
+
+# A partition's scan output gets a net of its own, away from the RTL's tie-off
+proc fresh_output {iterm name} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    drop_unused $old
+  }
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $iterm connect $net
+  return $net
+}
+
+proc flop_output {inst name} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc west_to_east {insts} {
+  return [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts]
+}
+
+# North to south in bands of eight rows, alternating direction
+proc walk {insts} {
+  set band [expr {2.16 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set across [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $across $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Chains by clock: the core clock has one for each scan port but the last,
+# and the APB clock at the top has the last port to itself
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pcdm_matcher"} {
+    lappend partitions $inst
+  }
+}
+set partitions [west_to_east $partitions]
+
+set chain_ports {}
+for {set i 0} {$i < $chains} {incr i} {
+  dict set chain_ports clk $i $i
+}
+if {[llength [get_clocks -quiet pclk]]} {
+  dict set chain_ports pclk 0 $chains
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set used [dict create]
+dict for {clock indexes} $chain_ports {
+  # A synchronizer's first stage (stage1 in the wrapper) must feed nothing but
+  # its second stage, so the second stage always follows it in the chain.
+  set flops {}
+  set partners [dict create]
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $used $name]} {
+      continue
+    }
+    dict set used $name $clock
+    if {[string match *stage2* $name]} {
+      continue
+    }
+    if {[string match *stage1* $name]} {
+      set partner [$block findInst [string map {stage1 stage2} $name]]
+      if {$partner eq "NULL"} {
+        error "synchronizer $name has no second stage"
+      }
+      dict set partners $inst $partner
+    }
+    lappend flops $inst
+  }
+
+  # One chain a vertical stripe of equal count, west to east
+  set flops [west_to_east $flops]
+  set per [expr {int(ceil([llength $flops] / double([dict size $indexes])))}]
+  set stripe 0
+  dict for {chain port_index} $indexes {
+    set elements {}
+    foreach inst [walk [lrange $flops [expr {$stripe * $per}] [expr {($stripe + 1) * $per - 1}]]] {
+      lappend elements $inst
+      if {[dict exists $partners $inst]} {
+        lappend elements [dict get $partners $inst]
+      }
+    }
+    incr stripe
+
+    set net [port_net "scan_in\[$port_index\]"]
+    set length 0
+    foreach inst $elements {
+      join_input [$inst findITerm SI] $net
+      set net [flop_output $inst "scan_chain${port_index}_$length"]
+      incr length
+    }
+    set names [lmap inst $elements {$inst getName}]
+
+    # At the top the partitions' chains of the same index follow
+    set message "Scan chain $port_index ($clock): $length flops"
+    if {$clock eq "clk" && [llength $partitions]} {
+      foreach partition $partitions {
+        join_input [$partition findITerm "scan_in\[$chain\]"] $net
+        set net [fresh_output [$partition findITerm "scan_out\[$chain\]"] "scan_[$partition getName]_$chain"]
+        lappend names "[$partition getName]/scan_in\[$chain\]"
+      }
+      append message ", then [llength $partitions] partitions"
+    }
+
+    set bterm [$block findBTerm "scan_out\[$port_index\]"]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+      $bterm disconnect
+      drop_unused $old
+    }
+    $bterm connect $net
+    puts $message
+    puts $report "$message: [join $names { }]"
+  }
+}
+close $report
+
+# Every scan flop must be on a chain
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    error "scan flop [$inst getName] is on no chain"
+  }
+}

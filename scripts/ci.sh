@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# What CI runs on every landing. The function checks and the flow run side by
+# side; each step's log is in build/ci/.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+rm -f build/ci/*.result
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "pass $name $((SECONDS - start))" > "build/ci/$name.result"
+    echo "ok     $name ($((SECONDS - start)) s)"
+  else
+    echo "fail $name $((SECONDS - start))" > "build/ci/$name.result"
+    echo "FAILED $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+}
+
+# must_fail NAME TEXT... COMMAND: the command fails and prints every TEXT
+must_fail() {
+  local name=$1
+  local texts=$2
+  shift 2
+  if "$@" > "build/ci/$name.out" 2>&1; then
+    echo "the check passed a bad input"
+    return 1
+  fi
+  local text
+  while IFS= read -r text; do
+    grep -qF -- "$text" "build/ci/$name.out" || { echo "missing: $text"; return 1; }
+  done <<< "$texts"
+  cat "build/ci/$name.out"
+}
+
+flow_steps() {
+  step flow_matcher make global_place LEVEL=pcdm_matcher
+  step early_matcher signoff run signoff/pcdm_matcher.toml --early build/pcdm_matcher/3_1_global_place.odb \
+    --out build/ci/signoff_early_matcher
+  step floorplan_matcher make check-floorplan LEVEL=pcdm_matcher CHECK_ODB=build/pcdm_matcher/3_1_global_place.odb
+  step floorplan_fault must_fail floorplan_fault_check \
+    $'MISS u_queue.u_ring.u_ram is R0, expected MY\nMISS port q_valid is on the south edge' \
+    make check-floorplan-fault LEVEL=pcdm_matcher CHECK_ODB=build/pcdm_matcher/3_1_global_place.odb
+  step synth_top make synth LEVEL=pcdm_top
+  step early_top signoff run signoff/pcdm_top.toml --early build/pcdm_top/1_synth.v --out build/ci/signoff_early_top
+}
+
+flow_steps > build/ci/flow_steps.txt 2>&1 &
+flow=$!
+
+step model python3 -m pytest -q tests/model
+step signoff_top signoff run signoff/pcdm_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_top
+step signoff_matcher signoff run signoff/pcdm_matcher.toml --only lock,design --out build/ci/signoff_matcher
+
+wait "$flow"
+cat build/ci/flow_steps.txt
+
+passed=$(grep -l "^pass" build/ci/*.result | wc -l)
+failed=$(grep -l "^fail" build/ci/*.result | wc -l)
+echo "CI: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

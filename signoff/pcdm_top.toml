@@ -1,0 +1,54 @@
+# Top level, with the matcher partition as a hardened block
+include = "signoff/pcdm_top.limits.toml"
+design = "designs/pcdm_top.json"
+
+[vars]
+views = "build/pcdm_matcher/views"
+
+[files]
+synth = "build/pcdm_top/1_synth.v"
+odb = "build/pcdm_top/6_final.odb"
+gds = "build/pcdm_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pcdm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pcdm_top.sdc"]
+
+# Drivers and loads of every port, and the budgets that the specification
+# leaves to us: scan ports in func, and every port in shift
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "pcdm_matcher"
+lef = "$views/pcdm_matcher.lef"
+gds = "build/pcdm_matcher/6_final.gds"
+lib = { slow = "$views/pcdm_matcher_slow.lib", typical = "$views/pcdm_matcher_typical.lib", fast = "$views/pcdm_matcher_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops at the floorplan and stitched into chains after global placement"
