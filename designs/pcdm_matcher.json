@@ -63,7 +63,8 @@
       "+test=apb_errors",
       "+test=limits",
       "+test=short_blocks",
-      "+test=negative"
+      "+test=negative",
+      "+test=offsets"
     ]
   },
   "spec": "doc/spec.rst",

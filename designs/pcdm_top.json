@@ -74,7 +74,8 @@
       "+test=apb_errors",
       "+test=limits",
       "+test=short_blocks",
-      "+test=negative"
+      "+test=negative",
+      "+test=offsets"
     ]
   },
   "spec": "doc/spec.rst",

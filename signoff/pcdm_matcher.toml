@@ -38,7 +38,7 @@ name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops at the floorplan and stitched into chains after global placement"
+reason = "flops are swapped for scan flops at the floorplan and stitched into chains after global placement; test_mode only forces the clock gates open in scan test and is low in functional mode"

@@ -48,7 +48,7 @@ gds = "build/pcdm_matcher/6_final.gds"
 lib = { slow = "$views/pcdm_matcher_slow.lib", typical = "$views/pcdm_matcher_typical.lib", fast = "$views/pcdm_matcher_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops at the floorplan and stitched into chains after global placement"
+reason = "flops are swapped for scan flops at the floorplan and stitched into chains after global placement; test_mode only forces the clock gates open in scan test and is low in functional mode"
