@@ -733,6 +733,24 @@ module pcdm_top_author_tb;
     wait_core_ready();
     base_codebook = 0;
     run_traffic(0, 300, 1'b0, 12);
+
+    // both resets released together: READY must wait for the copy
+    checking = 1'b0;
+    framer_on = 1'b0;
+    @(negedge pclk);
+    presetn = 1'b0;
+    rst_n = 1'b0;
+    repeat (10) @(negedge pclk);
+    stream_reset();
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    checking = 1'b1;
+    apb_access(1'b0, CORE, 32'd0, value, error, waits);
+    $display("access right after both resets: CORE %0h", value);
+    if (error || value[1]) fail("CORE.READY set before the copy after both resets");
+    wait_core_ready();
+    read_expect(CTRL, 32'd0, 1'b0);
+    read_expect(RATE, 32'd0, 1'b0);
   endtask
 
   initial begin
