@@ -157,7 +157,7 @@ through a burst of writes.
 The worst case is a ten-word write burst followed by the one-cycle read
 latency. In those 11 cycles the window takes 11 x W bits and still needs its
 8 bits of lookahead, so the FIFO must hold (10 + 1) x W + 8 bits when the
-burst starts. At W = 32 that is 360 bits, and six words give 384. The same
+burst starts. At W = 28 that is 316 bits and at W = 32 360, and six words give 384. The same
 sum is 382 bits at W = 34 and 404 at W = 36, so W = 36 would need a seventh
 word. The window's four-word queue adds to this margin.
 
@@ -171,8 +171,8 @@ codebook registers hold that block's codebook.
 Sliding window and detector array
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The window advances a fixed W bits a cycle (W = 32 planned, 24 to 36 allowed,
-even) and carries 8 bits of lookahead, so it is W + 8 bits wide. A 9-bit
+The window advances a fixed W bits a cycle (W = 28 as built, from 24 to 36
+allowed, even) and carries 8 bits of lookahead, so it is W + 8 bits wide. A 9-bit
 codeword that starts at the last offset of a window ends in the lookahead.
 The reference paper detects codewords with a parallel factor of W - U + 1
 (section 3), so with prefixes of up to U = 9 bits it would advance only 24
@@ -200,54 +200,67 @@ Chain selection and framing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Which offsets start a codeword depends on where the previous window's last
-codeword ended. That entry offset s is 0 to 8. Each offset is a one-bit
-segment, and for each segment and each s the engine computes the exit
-offset, the sum T of k*n - l along the chain, its highest running sum M
-(never below 0), whether the chain meets an offset without a match, and the
-mask of codeword starts. A binary tree composes neighbours, one level per
-pipeline stage (five at W = 32), with the exit of the left segment picking
-the entry of the right one. T and M compose as (T1 + T2, max(M1, T1 + M2)).
+codeword ended. That entry offset s is 0 to 8. The plan composes, for each s,
+the exit offset together with the framing figures. We split this into two
+recurrences in different stages, because the chain of codewords does not
+depend on the framing:
+
+1. The chain loop. A tree computes, for every segment and every s, only the
+   exit offset, two tree levels a stage. At its root the loop is a 9-to-1
+   choice of a 4-bit exit by the previous window's exit. A trace stage then
+   walks the chosen chain back down the tree and marks its codeword starts.
+2. The framing loop. On the chosen chain only, a second tree sums
+   k*n - l (T) and keeps the highest running sum (M, never below 0),
+   composing halves as (T1 + T2, max(M1, T1 + M2)), one level a stage, with
+   prefix sums of the codeword counts built alongside. At the root the loop
+   keeps the room D = D0 - S of the block, takes the whole window when every
+   chain offset matched and M <= D, and otherwise marks the switch window.
+   The same stage flags every codeword whose running sum breaks the room.
+
+This gives the same result as composing all nine framing figures, at about a
+fifth of the cells (the chain tree went from 21,200 to about 4,100 cells at
+W = 32). It changes the plan's structure but not its rule, and it has not had
+a review of its own yet.
 
 The framing rule itself (numbered steps, D0 = 300k - B) is in the Interface
-document, section "Mapping of one block". The hardware keeps the room
-D = D0 - S, where S is the running sum of the codewords taken so far in the
-block. Entries with k*n < l exist, so S can fall as well as rise and the
-window's total alone is not enough. For example, with k = 1 and D = 4, a
-window that starts with codeword "0" (6 amplitudes, +5) followed by "100"
-(1 amplitude, -2) has T = 3 but M = max(5, 5 - 2) = 5. It cannot be taken
-whole, and the block switches at its first codeword, as the rule requires.
+document, section "Mapping of one block". Entries with k*n < l exist, so S
+can fall as well as rise and the window's total alone is not enough. For
+example, with k = 1 and D = 4, a window that starts with codeword "0" (6
+amplitudes, +5) followed by "100" (1 amplitude, -2) has T = 3 but
+M = max(5, 5 - 2) = 5. It cannot be taken whole, and the block switches at
+its first codeword, as the rule requires.
 
-The framing loop is the only recurrence in the design. In one cycle it picks
-the tree's result for the current entry offset (a 9-to-1 mux), takes the
-whole window when the chain has no unmatched offset and M <= D, and updates
-the entry offset and D = D - T. The first window that fails is marked as the
-switch window, and the later windows of the block are uniform. Three stages
-after the loop find the exact switch point. Prefix sums of the counts give
-each codeword's first amplitude, the running sum after each codeword is
-tested against the room, and offsets from the first failure on carry
-uniform amplitudes, one for every k bits.
+The placement stages find the exact switch point of the switch window (the
+first flagged codeword, or an offset without a match) and its bit parity.
+Codewords ahead of it keep their place from the prefix sums, and offsets from
+there on carry uniform amplitudes, one for every k bits, in later windows at
+the same parity. Each item gets the number of the 16-amplitude slot where it
+starts. The search and the slot adders take two stages.
 
 Compaction network and packer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A window can yield far more than 32 amplitudes (about 100 at the 90-bit
-codebook, and 12 x W with 1-bit prefixes of 12 amplitudes). The splitter
-therefore sends it on in passes while the stages ahead of it wait. Pass q
-takes the items that start in amplitudes 16q to 16q + 15 of the window, and
-the last pass takes the rest, so no pass carries more than 32 amplitudes. A
-window of n amplitudes takes one pass when n <= 32 and ((n - 17) >> 4) + 1
-passes otherwise.
+codebook, and up to 267 with the limits codebook). The splitter therefore
+sends it on in passes while the stages ahead of it wait. Pass q takes the
+items that start in amplitudes 16q to 16q + 15 of the window, and the last
+pass takes the rest, so no pass carries more than 32 amplitudes. A window of
+n amplitudes takes one pass when n <= 32 and at most 16 codewords are in it.
+The compaction holds 16 codeword slots, so a window with more than 16 chain
+codewords is sent one slot a pass. This differs from the plan, which holds a
+window for ceil(n/32) cycles, only for windows of many short codewords: a
+window of 32 one-amplitude codewords takes two cycles. No project codebook
+reaches it at 64-QAM, where windows have at most 15 codewords.
 
-The compaction network turns each offset of a pass into an item (a
-codeword's amplitudes, one uniform amplitude, or nothing) and joins
+The compaction network moves each codeword of a pass into one of 16 slots,
+looks up its amplitudes there from one-hot entry indices, and joins
 neighbours in a binary tree, shifting the right item up by the left item's
-count. It does two tree levels a stage. The network shifts up to W items of
-up to 24 bits and is the most wire-bound structure of the partition. The
-packer appends each pass to the part word carried from the block's earlier
-passes and writes a word of 32 amplitudes as soon as it is full, at most one
-a cycle. The tenth word leaves with its first 12 amplitudes, and anything
-the block still sends after it is dropped. A block that ends short of ten
-words is filled with zero amplitudes.
+count, with the uniform run appended behind. The packer appends each pass to
+the part word carried from the block's earlier passes and writes a word of
+32 amplitudes as soon as it is full, at most one a cycle. The tenth word
+leaves with its first 12 amplitudes, and anything the block still sends after
+it is dropped. A block that ends short of ten words is filled with zero
+amplitudes.
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -263,29 +276,32 @@ read, so interleaver reads do not stall the engine directly.
 Pipeline
 ~~~~~~~~
 
-At W = 32 the engine has 17 register stages from the window to the packer's
-output word:
+The engine takes about 19 cycles from a word fed in to an output word:
 
-=====  ========================================================
-stage  work
-=====  ========================================================
-1      window extraction and block-end mask
-2-3    detectors, then entry lookup
-4-8    chain tree, one level a stage
-9      framing loop
-10-12  prefix sums, running-sum test, switch point and slots
-13     pass splitter
-14-16  compaction tree, two levels a stage
-17     packer
-=====  ========================================================
+=================  =====================================================
+stages             work
+=================  =====================================================
+window             four-word queue, window extraction, block-end mask
+detectors          one stage, lowest matching entry kept one-hot
+chain exits        exit tree for s = 0 to 8, two levels a stage, and the
+                   chain loop at its root
+trace              the chosen chain's codeword starts
+framing            T and M tree on the chosen chain, one level a stage,
+                   and the framing loop at its root
+placement          switch point and parity, then slots (two stages)
+splitter           passes of at most 32 amplitudes
+compaction         16 codeword slots and the join tree, four stages
+packer             words of 32 amplitudes
+=================  =====================================================
 
-The chain tree has ceil(log2 W) levels, so W = 34 and 36 add a stage. All
-stages move together on one advance signal. Everything behind the splitter
-stops when the packer cannot take a pass, and everything ahead of it also
-stops while a window is still being sent in passes. That signal has the
-largest fan-out of the partition, so it is decoded from flops alone (the
-packer's output state, the output buffer's ready and the splitter's pass
-count), which leaves most of the cycle for its buffer tree.
+All stages move together on one advance signal. Everything behind the
+splitter stops when the packer cannot take a pass, and everything ahead of it
+also stops while a window is still being sent in passes. The release is a
+compare of two registers (the pass number against the window's last pass),
+and wide stage registers take the advance through clock gates, so the signal
+drives valid bits and gates only. Stages that use the codebook's width or
+room keep a local copy one cycle behind the codebook registers, which change
+only while the engine is empty.
 
 Flow control
 ------------
@@ -331,18 +347,21 @@ W     570 b windows   amps a cycle   600 b windows   amps a cycle
 36    16              63.2           17              60.0
 ====  ==============  =============  ==============  =============
 
-So W = 30 is the smallest width that meets 50 amplitudes a cycle at both
-codebooks with that allowance. At W = 32 a 570-bit block takes about 21
-cycles and a 600-bit block about 22, 3 and 2 cycles inside the limit of 24.
-W is chosen after the first synthesis among the widths that meet the rate in
-the sustained workload, as the one nearest the partition's cell estimate. If
-the partition is still off the estimate there, the size is corrected with
-the figures, and the design is neither padded nor cut.
+With that allowance W = 30 would be the smallest width. As built, the
+engine loses no cycle between the blocks of a sustained stream, so a 600-bit
+block takes exactly ceil(600/W) cycles (22 at W = 28, 19 at W = 32) and the
+measured rates are higher than the table's. W is chosen among the widths that
+meet the rate in the sustained workload, as the one nearest the partition's
+cell estimate. Every width is above the estimate, so the choice is the
+smallest width that meets the rate with margin: W = 28, with 57,094 and
+54,545 amplitudes per 1,000 cycles at the 570-bit and 600-bit codebooks. At
+W = 26 the 600-bit codebook gives exactly 50,000, and one lost cycle a block
+would miss the goal. The figures are in the run records (window width).
 
 At the 16-QAM codebooks the windows are few but rich, and the splitter sets
 the pace. Worked through with the test codebooks on random data, a block at
 90 to 270 bits takes about 15 to 16 passes on average and 18 at most at
-W = 32, fewer than the 19 windows of the 600-bit codebook. The 64-QAM
+W = 32, fewer than the windows of the 600-bit codebook. The 64-QAM
 windows stay under 32 amplitudes and take one pass each.
 
 The top testbench measures the rate. Its workload run prints
