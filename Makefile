@@ -60,7 +60,7 @@ $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS) &:
 early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
-# CI: model tests, the testbench with mutants, the partition through global
+# CI: model tests, the testbench with mutants, the partition through
 # placement, the early checks of both levels and the floorplan check
 ci:
 	scripts/ci.sh

@@ -138,3 +138,35 @@ here.
      - minor
      - Such entry writes are refused with ``apb_pslverr``.
      - ``test=apb_errors`` (bad entries)
+   * - AR-1
+     - Later change: compaction with 16 codeword slots. A legal 64-QAM
+       codebook with a one-bit prefix and short outputs (B = 450, entries
+       "0", "10", "11" giving amplitudes 0, 1, 2) puts about 19 codewords in
+       a 28-bit window, which then takes two passes instead of one. A block
+       takes about 31.5 cycles, some 38,100 amplitudes per 1,000 cycles by a
+       model of the specification, against 50,000 required. No project
+       codebook is affected.
+     - serious
+     - Open. The fix is one codeword slot for each window offset, so that
+       every window of at most 32 amplitudes is one pass. The miss stands in
+       the pending list until then.
+     - a sustained run with that codebook (not written yet)
+   * - AR-2
+     - Later change: the rate at every codebook is measured only at 570 and
+       600 bits, and the 16-QAM pass counts were worked out at W = 32. A
+       regression such as AR-1 in the splitter would go unseen.
+     - minor
+     - Open. Sustained runs at the 90-bit codebook and the limits codebook
+       are to be added. A model of the specification gives 14.3 to 16.6
+       cycles a block at the 16-QAM codebooks and 18.1 at the limits
+       codebook at W = 28, within 24.
+     - sustained runs at codebook 1 and the limits codebook (not written
+       yet)
+
+The later changes were reviewed from the requirements, the plan and the
+specification, without the RTL: the framing loop split into an exit loop
+and a framing loop on the chosen chain, the 16-slot compaction, and
+W = 28. The review compared the split framing with the numbered mapping rule
+on 400 random blocks of every project codebook and 3,000 more, at W = 28
+and W = 32, and found no mismatch. It found no fault in the choice of W = 28
+for the 64-QAM codebooks.

@@ -159,6 +159,10 @@ the next block starts at amplitude 0 of a new beat.
 Not yet signed off
 ------------------
 
-Until one full sign-off run passes at both levels, the items that still
-fail stand in the project's pending list with their figures, and the
-README's table of targets gives the measured results.
+The block is not signed off. Both levels are synthesized and placed, and the
+partition's LEF and Liberty views are written from the placed database with
+estimated parasitics, for the top's placement. The clock trees, routing, GDS,
+final netlists, SPEF and the top's own views do not exist yet, so the table
+above describes what the Makefile will build, not what it builds today. The
+open items stand in the project's pending list, and the README's table of
+targets gives the measured results and the run behind each.

@@ -614,19 +614,22 @@ constrained with half the period outside on each port, which leaves
 side then has the other half for its flop's clock-to-output and up to about
 350 um of buffered wire along the strip.
 
-Figures to be filled from runs
-------------------------------
+Figures from runs
+-----------------
 
-- Chosen W and the fill f, from the cycles a block at 570 and 600 bits in
-  the sustained workload.
-- ``amps_per_kcycle`` and ``amps_per_kcycle_uniform``.
-- Cycles a block at each 16-QAM codebook.
-- Latency from a block's first ``in_data`` beat to its first amplitude on
-  ``out_data``.
-- Cell count by unit at first synthesis, and the partition and top outlines
-  derived from it.
-- Clock insertion delay and skew of the partition and the top.
-- Scan chain lengths.
-- Power of a partition and of the top in the workload, and the static drop
-  of each level.
-- SLVT share of the cells (at most 32%).
+These come from the runs named in the run table of the project.
+
+- W = 28. The sustained workload gives 57,094 amplitudes per 1,000 cycles at
+  the 570-bit codebook and 54,545 at the 600-bit codebook, with no fill
+  cycle between blocks.
+- Cells at first synthesis, W = 32: 110,182 a partition (R1). As built,
+  W = 28: 65,728 a partition (R13) and 33,174 at the top (R11), against the
+  estimates of 24,000 and 12,000.
+- Partition outline 124.74 x 185.22 um (1:1.48) at 46% after placement
+  (R13). The top outline follows from it and the 10 um channels (R14).
+- Scan: eight chains of 1,295 flops a partition (R13).
+
+Not measured yet: the latency from a block's first input beat to its first
+output amplitude, the clock insertion delay and skew of either level, the
+power in the workload and the static drop, and the cycles a block at each
+16-QAM codebook at W = 28 (a model of the specification gives 14.3 to 16.6).

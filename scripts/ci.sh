@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # What CI runs on every landing. The function checks and the flow run side by
-# side; each step's log is in build/ci/.
+# side; each step's log is in build/ci/. The partition goes through detailed
+# placement, because the utilization target holds after placement repair.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -37,13 +38,13 @@ must_fail() {
 }
 
 flow_steps() {
-  step flow_matcher make global_place LEVEL=pcdm_matcher
-  step early_matcher signoff run signoff/pcdm_matcher.toml --early build/pcdm_matcher/3_1_global_place.odb \
+  step flow_matcher make place LEVEL=pcdm_matcher
+  step early_matcher signoff run signoff/pcdm_matcher.toml --early build/pcdm_matcher/3_place.odb \
     --out build/ci/signoff_early_matcher
-  step floorplan_matcher make check-floorplan LEVEL=pcdm_matcher CHECK_ODB=build/pcdm_matcher/3_1_global_place.odb
+  step floorplan_matcher make check-floorplan LEVEL=pcdm_matcher CHECK_ODB=build/pcdm_matcher/3_place.odb
   step floorplan_fault must_fail floorplan_fault_check \
     $'MISS u_queue.u_ring.u_ram is R0, expected MY\nMISS port q_valid is on the south edge' \
-    make check-floorplan-fault LEVEL=pcdm_matcher CHECK_ODB=build/pcdm_matcher/3_1_global_place.odb
+    make check-floorplan-fault LEVEL=pcdm_matcher CHECK_ODB=build/pcdm_matcher/3_place.odb
   step synth_top make synth LEVEL=pcdm_top
   step early_top signoff run signoff/pcdm_top.toml --early build/pcdm_top/1_synth.v --out build/ci/signoff_early_top
 }

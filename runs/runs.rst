@@ -1,0 +1,38 @@
+Runs
+====
+
+Every placement run of the two levels so far, in order. Slack is at the slow
+corner (SS, 0.63 V, 100 C) in ``func`` with 5% OCV and 30 ps setup
+uncertainty, and hold at the fast corner with 8 ps, both on estimated
+parasitics before the clock tree. No run has reached global routing yet, so
+overflow and DRC counts do not exist. Runs R1 to R11 were made on RTL
+revisions between commits, while the engine and the top's control were being
+reworked, so the last column names the commit they followed. R12 to R15 are
+on committed RTL. Area is the placed cell and macro area, with the flow's
+utilization of the core (the top's counts the four partition abstracts).
+
+=====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
+run    level         W   cells     WNS (ps)    TNS (ns)  hold      overf  DRC  area (um2), util   RTL
+                         (synth)                         (ps)
+=====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
+R1     pcdm_matcher  32  110,182   -346.8      -90.0     -11.0     --     --   15,233, 52%        after 70d2602
+R2     pcdm_matcher  32  ~75,000   -817.4      -419.3    -8.7      --     --   11,288, 53%        after 70d2602
+R3     pcdm_matcher  32  78,370    -334.1      -140.7    -9.6      --     --   11,674, 47%        after f5633e1
+R4     pcdm_top      32  34,575    -1129.3     -105.6    -5.3      --     --   106,956, 82%       after f5633e1
+R5     pcdm_top      32  --        -292.3      -16.1     --        --     --   --                 after 1d53a8f
+R6     pcdm_top      32  --        -156.0      -1.34     --        --     --   --                 after 1d53a8f
+R7     pcdm_top      32  --        -85.7       -1.29     -9.0      --     --   106,956, 82%       after 1d53a8f
+R8     pcdm_top      32  --        -43.2       -0.36     -4.8      --     --   106,965, 82%       after 1d53a8f
+R9     pcdm_top      32  --        -38.9       -1.98     --        --     --   --                 after 1d53a8f
+R10    pcdm_top      32  --        -119.7      -0.35     --        --     --   --                 after 1d53a8f
+R11    pcdm_top      32  33,174    -22.9       -0.03     -4.7      --     --   --                 3c30323
+R12    pcdm_matcher  28  65,137    -354.6      -56.5     -9.8      --     --   10,272, 46%        3c30323
+R13    pcdm_matcher  28  65,728    -47.8       -3.12     -9.8      --     --   10,307, 46%        434b70d
+R14    pcdm_top      28  33,174    -142.5      -8.73     +0.5      --     --   97,503, 82%        434b70d
+R15    pcdm_top      28  32,870    -33.4       -0.27     -4.7      --     --   97,477, 82%        7ffdeb7
+=====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
+
+Records of the runs that decided something: R1 (first synthesis and the
+engine's size), R2 (the engine's stall path), R4 to R11 (control depth at the
+top), R12 and R13 (the engine's placed long paths), R14 and R15 (the top on the
+W = 28 partition), and the window width.
