@@ -76,7 +76,8 @@ Open:
 - Surviving mutants without a better test yet (mutants run of CI on
   3c30323: 28 of 30 and 18 of 20 caught): the lane FIFO's codebook tag read
   (needs one word of a codebook alone in a staging FIFO), a detector bit
-  that wants a one at offset 26 (the offsets run checks the zero case only),
+  that wants a one at offset 26 of one partition (the draw does not name the
+  entry and bit, and the offsets run does not reach that case),
   the interleaver's quiet count before the final padded beat (the interface
   leaves its timing open), and the reset value of the lane's recent-write
   hold (not visible at the ports).
