@@ -43,7 +43,7 @@ signoff/pcdm_top.toml --only design,bench` on 7ffdeb7.
 | routing layers | partition M1 to M6, top M1 to M7 | set in the flow; not routed yet | -- |
 | static IR drop | at most 3% per rail | not measured yet | -- |
 | output buffer read to output | at most 6 cycles | 5 (first amplitude of a pair), 6 (residue), author-side top test | -- |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90%; 4 survivors listed below | CI on 3c30323 |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 90%; 5 survivors listed below | CI on 2c105c9 |
 
 ## What is closed and what is open
 
@@ -74,13 +74,14 @@ Open:
 - Coverage at the bars, RTL freeze, and the project's own scan shift,
   four-state, flat timing, latency and SLVT scripts.
 - Surviving mutants without a better test yet (mutants run of CI on
-  3c30323: 28 of 30 and 18 of 20 caught): the lane FIFO's codebook tag read
-  (needs one word of a codebook alone in a staging FIFO), a detector bit
-  that wants a one at offset 26 of one partition (the draw does not name the
-  entry and bit, and the offsets run does not reach that case),
-  the interleaver's quiet count before the final padded beat (the interface
-  leaves its timing open), and the reset value of the lane's recent-write
-  hold (not visible at the ports).
+  2c105c9: 27 of 30 and 18 of 20 caught): the lane FIFO's codebook tag read
+  (needs one word of a codebook alone in a staging FIFO), the placement
+  stage's first-failure search at offset 26 (needs a switch at the last
+  offsets of a window), a detector bit that wants a one at offset 26 of one
+  partition (the draw does not name the entry and bit, and the offsets run
+  does not reach that case), the interleaver's quiet count before the final
+  padded beat (the interface leaves its timing open), and the reset value of
+  the lane's recent-write hold (not visible at the ports).
 
 ## Using the repository
 
