@@ -28,3 +28,6 @@ export NUM_CORES := 8
 
 # Early sign-off checks
 EARLY_INPUT ?= build/pcdm_matcher/3_place.odb
+
+# Routing: the kit's stock global-route adjustment on M2 to M6
+export GRT_ADJUSTMENT := 0.25

@@ -11,6 +11,8 @@ export BLOCK_LEFS := $(BLOCK_DIR)/pcdm_matcher.lef
 export BLOCK_SLOW_LIBS := $(BLOCK_DIR)/pcdm_matcher_slow.lib
 export BLOCK_TYPICAL_LIBS := $(BLOCK_DIR)/pcdm_matcher_typical.lib
 export BLOCK_FAST_LIBS := $(BLOCK_DIR)/pcdm_matcher_fast.lib
+# The partition's mean register clock latency at the slow corner, in ps
+export BLOCK_LATENCY := $(BLOCK_DIR)/pcdm_matcher_latency.txt
 
 # Synthesis
 export ABC_PERIOD := 1000
@@ -33,3 +35,7 @@ export NUM_CORES := 8
 
 # Early sign-off checks, on the netlist until the top is placed
 EARLY_INPUT ?= build/pcdm_top/1_synth.v
+
+# Routing: the kit's stock global-route adjustment on M2 to M7
+export GRT_ADJUSTMENT := 0.25
+export BLOCK_GDS := build/pcdm_matcher/6_final.gds

@@ -38,3 +38,21 @@ export FILL_CELLS := $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_AS
 # crowd the pins, and scan flops and clock gates are placed only by the flow
 # or the RTL wrappers.
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRH* DHL* DLL*
+
+# Clock tree: BUFx12 from the root, the flops' flavour
+export CTS_ROOT_BUF := BUFx12_ASAP7_75t_$(PRIMARY_VT)
+export CTS_BUF_LIST := BUFx12_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(PRIMARY_VT)
+export SETUP_MARGIN ?= 0
+# Setup repair is bounded in passes and area while the clock tree's skew is
+# far from closed, because unbounded repair only grows the cells
+export REPAIR_PASSES ?= 5
+export MAX_UTILIZATION ?= 58
+# A partition's hold reads 4 to 6 ps worse in flat timing than alone
+export HOLD_MARGIN ?= 10
+
+# Routing: signals from M2, the clock from M4
+export MIN_ROUTING_LAYER := M2
+export MIN_CLOCK_LAYER := M4
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export KLAYOUT_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.map
+export CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

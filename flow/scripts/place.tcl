@@ -13,52 +13,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Reports in func mode: setup at the slow corner, hold at the fast corner
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-set reports $::env(REPORTS_DIR)
-report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
-  -fields {fanout capacitance slew input_pin} -digits 1 > $reports/3_place_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
-  -fields {fanout capacitance slew input_pin} -digits 1 > $reports/3_place_hold.rpt
-
-# Failing endpoints grouped by register, worst first, with the start of each worst path
-set groups [dict create]
-foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  set endpoint [get_full_name [[$end path] pin]]
-  set register [regsub -all {\[[0-9]+\]} [regsub {\$.*} $endpoint {}] {[*]}]
-  set slack [sta::time_sta_ui [$end slack]]
-  if {![dict exists $groups $register]} {
-    set start [get_full_name [[[$end path] start_path] pin]]
-    dict set groups $register [list 0 0.0 $slack $start]
-  }
-  lassign [dict get $groups $register] count total worst start
-  dict set groups $register [list [incr count] [expr {$total + $slack}] $worst $start]
-}
-set file [open $reports/3_place_setup_by_register.rpt w]
-puts $file [format "%-60s %6s %9s %11s  %s" register ends "worst ps" "total ps" "worst path starts at"]
-foreach {register values} [lsort -stride 2 -index {1 2} -real $groups] {
-  lassign $values count total worst start
-  puts $file [format "%-60s %6d %9.1f %11.1f  %s" $register $count $worst $total $start]
-}
-close $file
-
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
-
-set setup [sta::worst_slack -max -scene slow]
-set tns [sta::total_negative_slack -max -scene slow]
-set hold [sta::worst_slack -min -scene fast]
-set hold_tns [sta::total_negative_slack -min -scene fast]
-set summary [format "Timing: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps, TNS %.1f ps (fast)" \
-  $setup $tns $hold $hold_tns]
-utl::redirectStringBegin
-report_design_area
-set area [string trim [utl::redirectStringEnd]]
-puts $summary
-puts $area
-set file [open $reports/3_place_summary.txt w]
-puts $file $summary
-puts $file $area
-close $file
+source flow/scripts/report.tcl
+report_stage 3_place
 
 write_db $::env(RESULTS_DIR)/3_place.odb

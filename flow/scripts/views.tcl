@@ -1,10 +1,12 @@
-# Partition views for the top: abstract LEF, and Liberty for this session's corner
+# Partition views for the top: abstract LEF, and Liberty for this session's
+# corner from the routed database and its extracted parasitics
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 source flow/scripts/load.tcl
+set ::clock_tree_built 1
 read_constraints
-source $::env(RC_TCL)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
@@ -12,4 +14,11 @@ set views $::env(RESULTS_DIR)/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+
+# The top balances its registers to the partition's clock latency
+if {$corner eq "slow"} {
+  set file [open $views/${design}_latency.txt w]
+  puts $file [format %.1f [mean_clock_arrival clk]]
+  close $file
 }
