@@ -162,6 +162,24 @@ here.
        codebook at W = 28, within 24.
      - sustained runs at codebook 1 and the limits codebook (not written
        yet)
+   * - AR-3
+     - Later change: the mapping could not be undone. The switch was judged
+       on the codeword at p itself. With B = 270, k = 1 and the entries "0"
+       (0, 0), "10" (0, 1) and "11" (1), thirty "0" and 119 "10" leave S = 30
+       = D0 at bit 268. A last "10" costs 0 and is taken, a last "01" costs
+       +1 on its "0" and switches, and both end the block with amplitudes
+       0, 1. A switch on "no match" has the same fault.
+     - serious
+     - The switch before a codeword depends only on what was mapped before
+       it: uniform mapping starts once D0 - S < C_max (the largest k*n - l)
+       or B - p < L_max (the longest prefix). Codebooks must have complete
+       prefix sets and prefix-free outputs, and any other codebook is
+       declared not invertible. The codebook registers keep C_max and L_max
+       as a load arrives, and the framing loop keeps D0 - C_max - S as its
+       state.
+     - the model's inverse mapping on every project codebook, ``test=limits``
+       (blocks that switch on the room and on the bits left where the old
+       rule would have taken a codeword), every block against the reference
 
 The later changes were reviewed from the requirements, the plan and the
 specification, without the RTL: the framing loop split into an exit loop

@@ -63,22 +63,44 @@ Mapping of one block
 --------------------
 
 The mapping of a block depends only on its B bits and the codebook that
-applies to it. With k the uniform width and D0 = 300k - B, the block is mapped
-as follows.
+applies to it. With k the uniform width, D0 = 300k - B, C_max the largest
+k*n - l and L_max the longest prefix l over entries 0 to NENT-1, the block is
+mapped as follows.
 
 1. Start at bit p = 0 with running sum S = 0 and n_out = 0.
-2. Find the lowest-index entry among 0 to NENT-1 whose prefix equals bits p to
+2. If NENT = 0, or D0 - S < C_max, or B - p < L_max, go to step 5. This
+   depends only on p and S and never on the bits from p on.
+3. Find the lowest-index entry among 0 to NENT-1 whose prefix equals bits p to
    p + l - 1. Bits at p >= B do not exist for this search, so an entry whose
-   prefix runs past bit B-1 does not match.
-3. If an entry matched and S + (k*n - l) <= D0, emit its n amplitudes, add
-   k*n - l to S, add l to p and n to n_out, and repeat from step 2.
-4. Otherwise switch to uniform mapping at bit p: emit 300 - n_out amplitudes,
-   each from the next k bits starting at p, reading bits at p >= B as zero.
+   prefix runs past bit B-1 does not match. If no entry matches, go to step 5.
+4. Emit the entry's n amplitudes, add k*n - l to S, l to p and n to n_out,
+   and repeat from step 2.
+5. Switch to uniform mapping at bit p: emit 300 - n_out amplitudes, each from
+   the next k bits starting at p, reading bits at p >= B as zero.
 
 Every block therefore ends with exactly 300 amplitudes and every one of its
-B bits is used once. Steps 2 and 3 never emit past 300 amplitudes, because
-S <= D0 keeps k*(300 - n_out) >= B - p. A uniform codebook (NENT = 0) goes
-straight to step 4 at p = 0.
+B bits is used once. Step 4 never emits past 300 amplitudes, because S stays
+at or below D0 - C_max before a codeword and so at or below D0 after it,
+which keeps k*(300 - n_out) >= B - p. A uniform codebook (NENT = 0) goes
+straight to step 5 at p = 0.
+
+For example, take B = 270 and k = 1 (D0 = 30) with the entries "0" giving
+0, 0 (k*n - l = 1), "10" giving 0, 1 (0) and "11" giving 1 (-1), so C_max = 1
+and L_max = 2. A block that starts with thirty "0" has S = 30 at p = 30, and
+D0 - S = 0 < C_max, so bits 30 to 269 are mapped uniformly, one amplitude a
+bit. The switch comes before the 31st codeword whatever its bits are, so a
+receiver that has decoded the first 30 codewords knows that the rest is
+uniform.
+
+A receiver can invert the mapping only when the codebook is complete and its
+outputs are prefix-free. Complete means that the prefixes are prefix-free and
+their Kraft sum (the sum of 2^-l over the entries) is exactly 1, so that at
+step 3 some entry always matches when B - p >= L_max. Prefix-free outputs let
+the receiver tell from the amplitudes which entry was taken. The hardware
+maps a codebook that breaks either condition by the same five steps, and a
+block then ends in uniform mapping at the first bit where no entry matches,
+but two payloads can give the same block. Such a codebook is not invertible,
+and software must not load one.
 
 pcdm_top ports
 --------------

@@ -210,12 +210,15 @@ depend on the framing:
    choice of a 4-bit exit by the previous window's exit. A trace stage then
    walks the chosen chain back down the tree and marks its codeword starts.
 2. The framing loop. On the chosen chain only, a second tree sums
-   k*n - l (T) and keeps the highest running sum (M, never below 0),
-   composing halves as (T1 + T2, max(M1, T1 + M2)), one level a stage, with
-   prefix sums of the codeword counts built alongside. At the root the loop
-   keeps the room D = D0 - S of the block, takes the whole window when every
-   chain offset matched and M <= D, and otherwise marks the switch window.
-   The same stage flags every codeword whose running sum breaks the room.
+   k*n - l (T) and keeps the highest running sum before a codeword (M),
+   composing halves as (T1 + T2, max(M1, T1 + M2)) from a leaf of
+   (k*n - l, 0) at each codeword, one level a stage, with prefix sums of the
+   codeword counts built alongside. A half without codewords leaves M as it
+   is. At the root the loop keeps R = D0 - C_max - S and the number of bits
+   left before B - L_max, and takes the whole window when every chain offset
+   matched and lies within that bit limit and M <= R. Otherwise it marks the
+   switch window, and the same stage flags every codeword whose running sum
+   before it is above R, that lies past the bit limit or that has no match.
 
 This gives the same result as composing all nine framing figures, at about a
 fifth of the cells (the chain tree went from 21,200 to about 4,100 cells at
@@ -223,15 +226,24 @@ W = 32). It changes the plan's structure but not its rule, and it has not had
 a review of its own yet.
 
 The framing rule itself (numbered steps, D0 = 300k - B) is in the Interface
-document, section "Mapping of one block". Entries with k*n < l exist, so S
-can fall as well as rise and the window's total alone is not enough. For
-example, with k = 1 and D = 4, a window that starts with codeword "0" (6
-amplitudes, +5) followed by "100" (1 amplitude, -2) has T = 3 but
-M = max(5, 5 - 2) = 5. It cannot be taken whole, and the block switches at
-its first codeword, as the rule requires.
+document, section "Mapping of one block". A block switches to uniform mapping
+before a codeword when the room D0 - S is below C_max, the largest k*n - l of
+the codebook, or when fewer than L_max bits are left, the longest prefix.
+Both limits depend only on what has been mapped so far, never on the bits
+that follow, so a receiver that has decoded the codewords before the switch
+can tell where it is. A rule that judged each codeword by its own k*n - l
+cannot be undone, because two payloads can then give the same block (design
+review AR-3). The codebook registers find C_max and L_max as the 17 beats of
+a load arrive, so the engine needs no search of its own.
+
+Entries with k*n < l exist, so S can fall as well as rise and the window's
+total alone is not enough. For example, with k = 1 and R = 4, a window of
+"0" (6 amplitudes, +5) and two "100" (1 amplitude, -2) has T = 1, but the
+sums before its three codewords are 0, 5 and 3, so M = 5. It cannot be taken
+whole, and the block switches at its second codeword, as the rule requires.
 
 The placement stages find the exact switch point of the switch window (the
-first flagged codeword, or an offset without a match) and its bit parity.
+first flagged codeword) and its bit parity.
 Codewords ahead of it keep their place from the prefix sums, and offsets from
 there on carry uniform amplitudes, one for every k bits, in later windows at
 the same parity. Each item gets the number of the 16-amplitude slot where it

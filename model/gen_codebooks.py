@@ -160,43 +160,64 @@ def design_shaped(bits, k2, candidates):
     return best[1]
 
 
+def canonical_words(lengths, base):
+    """Prefix-free words of the given lengths over 0..base-1, in the order given."""
+    order = sorted(range(len(lengths)), key=lambda i: (lengths[i], i))
+    words = [None] * len(lengths)
+    code = 0
+    previous = 0
+    for i in order:
+        code *= base ** (lengths[i] - previous)
+        previous = lengths[i]
+        words[i] = tuple((code // base ** (lengths[i] - 1 - a)) % base for a in range(lengths[i]))
+        code += 1
+    if code > base ** previous:
+        raise ValueError("lengths break the Kraft inequality")
+    return words
+
+
 def limits_codebook():
     # Complete code with lengths 1, 2, 3, 4, 5, five of 8 and six of 9 bits.
-    # Counts run up to 12 and amplitudes cycle through 0..3 so that order
-    # errors show. B = 100 puts the switch inside the second window of most blocks.
+    # Counts run up to 12. The outputs are a prefix-free code with a fixed
+    # amplitude step added at each position, so that the receiver can parse
+    # them and a swapped order shows. B = 100 puts the switch inside the
+    # second window of most blocks.
     lengths = [1, 2, 3, 4, 5] + [8] * 5 + [9] * 6
     prefixes = canonical_prefixes(lengths)
     counts = [12, 11, 12, 7, 3, 12, 1, 5, 9, 2, 12, 4, 8, 1, 10, 6]
+    outputs = canonical_words(counts, 4)
     entries = []
-    for e, (prefix, count) in enumerate(zip(prefixes, counts)):
-        amps = tuple((e + 3 * a) % 4 for a in range(count))
+    for prefix, output in zip(prefixes, outputs):
+        amps = tuple((digit + 3 * a + 1) % 4 for a, digit in enumerate(output))
         entries.append(pm.Entry(prefix, amps))
     return pm.Codebook(bits=100, k2=1, entries=entries)
 
 
 def negative_codebook():
     # Entries with k*n < l sit beside strongly positive ones, so the running
-    # sum of (k*n - l) goes up and down inside a 32-bit window.
+    # sum of (k*n - l) goes up and down inside a 32-bit window. The outputs
+    # are a prefix-free code of the listed lengths.
     table = [
-        ("0", "000000"),
-        ("100", "1"),
-        ("101", "01"),
-        ("1100", "0"),
-        ("1101", "001"),
-        ("11100", "00000000"),
-        ("11101", "10"),
-        ("111100", "1"),
-        ("111101", "0000100"),
-        ("1111100", "0"),
-        ("1111101", "000000000"),
-        ("11111100", "1"),
-        ("11111101", "0001"),
-        ("111111100", "1"),
-        ("111111101", "00000000000"),
-        ("11111111", "1"),
+        ("0", 6),
+        ("100", 1),
+        ("101", 2),
+        ("1100", 3),
+        ("1101", 5),
+        ("11100", 8),
+        ("11101", 7),
+        ("111100", 4),
+        ("111101", 10),
+        ("1111100", 11),
+        ("1111101", 11),
+        ("11111100", 12),
+        ("11111101", 12),
+        ("111111100", 12),
+        ("111111101", 12),
+        ("11111111", 12),
     ]
-    entries = [pm.Entry(pm.bits_from_string(prefix), pm.bits_from_string(amps))
-               for prefix, amps in table]
+    outputs = canonical_words([count for _, count in table], 2)
+    entries = [pm.Entry(pm.bits_from_string(prefix), output)
+               for (prefix, _), output in zip(table, outputs)]
     return pm.Codebook(bits=180, k2=0, entries=entries)
 
 
@@ -245,6 +266,8 @@ def main():
         problems = pm.codebook_problems(codebook)
         if any(a >> codebook.k for entry in codebook.entries for a in entry.amps):
             problems.append("amplitude outside the template")
+        if not pm.is_invertible(codebook):
+            problems.append("prefixes not complete or outputs not prefix-free")
         if problems:
             raise RuntimeError("; ".join(problems))
 

@@ -35,26 +35,22 @@ def block_words(schedule, blocks, codebooks, extra):
 
 
 def near_miss(bits, codebook):
-    """True when the switch comes just before a negative term that would have undone it."""
+    """True when the room stops the block just before a negative term that would have undone it."""
     result = pm.frame_block(bits, codebook)
-    if result.shaped_amps == pm.BLOCK_AMPS:
+    if result.reason != "room":
         return False
     running = sum(codebook.k * n - l for l, n, _ in result.codewords)
-    p = result.switch_bit
-    gains = []
-    for _ in range(2):
-        match = pm.match_entry(bits, p, codebook)
-        if match is None:
-            return False
-        gains.append(codebook.k * match.count - match.length)
-        p += match.length
-    return gains[1] < 0 and running + gains[0] + gains[1] <= codebook.d0
+    match = pm.match_entry(bits, result.switch_bit, codebook)
+    if match is None:
+        return False
+    gain = codebook.k * match.count - match.length
+    return gain < 0 and running + gain <= codebook.d0 - codebook.c_max
 
 
 def write_vectors(cases, target, quiet=False):
     codebooks = pm.read_codebooks(cases / "codebooks.hex")
     if not quiet:
-        print(f"{'vector':>9} {'blocks':>6} {'in':>4} {'out':>4} {'switches':>8} {'near':>5}")
+        print(f"{'vector':>9} {'blocks':>6} {'in':>4} {'out':>4} {'switches':>8} {'near':>5} {'bits':>5}")
     for name, extra_file, schedule, blocks, seed in VECTORS:
         extra = pm.read_codebooks(cases / extra_file)[0] if extra_file else None
         header_words, slots, total_bits = block_words(schedule, blocks, codebooks, extra)
@@ -66,6 +62,7 @@ def write_vectors(cases, target, quiet=False):
         position = 0
         switched = 0
         near = 0
+        by_bits = 0
         for slot in slots:
             codebook = extra or codebooks[slot]
             block = bits[position:position + codebook.bits]
@@ -73,6 +70,7 @@ def write_vectors(cases, target, quiet=False):
             amps += result.amps
             switched += result.shaped_amps < pm.BLOCK_AMPS and bool(codebook.entries)
             near += bool(codebook.entries) and near_miss(block, codebook)
+            by_bits += result.reason == "bits"
             position += codebook.bits
 
         in_beats = pm.bits_to_beats(bits)
@@ -85,7 +83,7 @@ def write_vectors(cases, target, quiet=False):
         with open(target / f"vectors_{name}.hex", "w") as out:
             out.write(pm.format_hex_words(words, 32, comments))
         if not quiet:
-            print(f"{name:>9} {blocks:>6} {len(in_beats):>4} {len(out_beats):>4} {switched:>8} {near:>5}")
+            print(f"{name:>9} {blocks:>6} {len(in_beats):>4} {len(out_beats):>4} {switched:>8} {near:>5} {by_bits:>5}")
 
 
 if __name__ == "__main__":

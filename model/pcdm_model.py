@@ -40,6 +40,16 @@ class Codebook:
     def d0(self):
         return BLOCK_AMPS * self.k - self.bits
 
+    @property
+    def c_max(self):
+        """Largest k*n - l over the entries (0 for the uniform mapping)."""
+        return max((self.k * e.count - e.length for e in self.entries), default=0)
+
+    @property
+    def l_max(self):
+        """Longest prefix over the entries (0 for the uniform mapping)."""
+        return max((e.length for e in self.entries), default=0)
+
 
 def uniform_codebook(k2):
     return Codebook(bits=BLOCK_AMPS * (2 if k2 else 1), k2=k2)
@@ -159,6 +169,7 @@ class BlockResult:
     amps: list
     codewords: list
     switch_bit: int
+    reason: str
 
     @property
     def shaped_amps(self):
@@ -173,10 +184,32 @@ def match_entry(bits, p, codebook):
     return None
 
 
+def switch_reason(codebook, p, running):
+    """Why the block switches before a codeword at bit p (step 2), or None."""
+    if not codebook.entries:
+        return "uniform"
+    if codebook.d0 - running < codebook.c_max:
+        return "room"
+    if codebook.bits - p < codebook.l_max:
+        return "bits"
+    return None
+
+
+def uniform_amps(bits, p, count, codebook):
+    amps = []
+    for _ in range(count):
+        value = 0
+        for _ in range(codebook.k):
+            bit = bits[p] if p < codebook.bits else 0
+            value = 2 * value + bit
+            p += 1
+        amps.append(value)
+    return amps
+
+
 def frame_block(bits, codebook):
     size = codebook.bits
     k = codebook.k
-    d0 = codebook.d0
     if len(bits) != size:
         raise ValueError(f"block has {len(bits)} bits, codebook wants {size}")
 
@@ -189,33 +222,58 @@ def frame_block(bits, codebook):
 
     while True:
         # step 2
-        match = match_entry(bits, p, codebook)
+        reason = switch_reason(codebook, p, running)
+        if reason:
+            break
 
         # step 3
+        match = match_entry(bits, p, codebook)
         if match is None:
+            reason = "match"
             break
-        gain = k * match.count - match.length
-        if running + gain > d0:
-            break
+
+        # step 4
         amps += match.amps
-        running += gain
+        running += k * match.count - match.length
         codewords.append((match.length, match.count, p))
         p += match.length
         n_out += match.count
 
-    # step 4
-    switch_bit = p
-    for _ in range(BLOCK_AMPS - n_out):
-        value = 0
-        for _ in range(k):
-            bit = bits[p] if p < size else 0
-            value = 2 * value + bit
-            p += 1
-        amps.append(value)
-
+    # step 5
+    amps += uniform_amps(bits, p, BLOCK_AMPS - n_out, codebook)
     if len(amps) != BLOCK_AMPS:
         raise AssertionError("block did not end at 300 amplitudes")
-    return BlockResult(amps=amps, codewords=codewords, switch_bit=switch_bit)
+    return BlockResult(amps=amps, codewords=codewords, switch_bit=p, reason=reason)
+
+
+def unmap_block(amps, codebook):
+    """Inverse mapping: the B bits of a block from its 300 amplitudes.
+
+    The receiver repeats the decision of step 2 from what it has already
+    decoded, so it needs complete prefixes and prefix-free outputs.
+    """
+    size = codebook.bits
+    k = codebook.k
+    if len(amps) != BLOCK_AMPS:
+        raise ValueError(f"{len(amps)} amplitudes, a block has {BLOCK_AMPS}")
+    bits = []
+    running = 0
+    n_out = 0
+    while switch_reason(codebook, len(bits), running) is None:
+        found = [entry for entry in codebook.entries
+                 if tuple(amps[n_out:n_out + entry.count]) == entry.amps]
+        if len(found) != 1:
+            raise ValueError(f"amplitude {n_out}: {len(found)} entries give these amplitudes")
+        entry = found[0]
+        bits += entry.prefix
+        running += k * entry.count - entry.length
+        n_out += entry.count
+
+    for amp in amps[n_out:]:
+        for b in range(k - 1, -1, -1):
+            if len(bits) < size:
+                bits.append((amp >> b) & 1)
+    return bits
 
 
 class FastMapper:
@@ -234,14 +292,22 @@ class FastMapper:
         codebook = self.codebook
         size = codebook.bits
         k = codebook.k
-        d0 = codebook.d0
+        last_room = codebook.d0 - codebook.c_max
+        last_bit = size - codebook.l_max
         padded = list(bits) + [0] * MAX_PREFIX
         p = 0
         running = 0
         n_out = 0
         codewords = []
         amps = []
-        while True:
+        reason = "uniform"
+        while codebook.entries:
+            if running > last_room:
+                reason = "room"
+                break
+            if p > last_bit:
+                reason = "bits"
+                break
             pattern = 0
             for bit in padded[p:p + MAX_PREFIX]:
                 pattern = 2 * pattern + bit
@@ -251,12 +317,10 @@ class FastMapper:
                     match = entry
                     break
             if match is None:
-                break
-            gain = k * match.count - match.length
-            if running + gain > d0:
+                reason = "match"
                 break
             amps += match.amps
-            running += gain
+            running += k * match.count - match.length
             codewords.append((match.length, match.count, p))
             p += match.length
             n_out += match.count
@@ -269,7 +333,7 @@ class FastMapper:
             else:
                 amps.append(2 * padded[p] + padded[p + 1])
             p += k
-        return BlockResult(amps=amps, codewords=codewords, switch_bit=switch_bit)
+        return BlockResult(amps=amps, codewords=codewords, switch_bit=switch_bit, reason=reason)
 
 
 # Streams and beats
@@ -349,6 +413,16 @@ def code_rate(codebook):
 
 def kraft_sum(codebook):
     return sum(2.0 ** -entry.length for entry in codebook.entries)
+
+
+def is_complete(codebook):
+    """Prefix-free prefixes whose Kraft sum is exactly 1."""
+    return is_prefix_free([e.prefix for e in codebook.entries]) and kraft_sum(codebook) == 1.0
+
+
+def is_invertible(codebook):
+    """The receiver can undo the mapping: complete prefixes and prefix-free outputs."""
+    return not codebook.entries or (is_complete(codebook) and is_prefix_free([e.amps for e in codebook.entries]))
 
 
 def is_prefix_free(words):

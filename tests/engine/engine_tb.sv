@@ -19,6 +19,8 @@ module engine_tb #(
   logic             cb_k2 = 1'b0;
   logic [4:0]       cb_nent = '0;
   logic [16*48-1:0] cb_entries = '0;
+  logic [5:0]       cb_gain_max = '0;
+  logic [3:0]       cb_length_max = '0;
   logic             cb_free;
   logic             pk_valid;
   logic [63:0]      pk_data;
@@ -29,23 +31,25 @@ module engine_tb #(
   pcdm_engine #(
     .W (W)
   ) dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (1'b0),
-    .feed_valid (feed_valid),
-    .feed_data  (feed_data),
-    .feed_sob   (feed_sob),
-    .feed_ready (feed_ready),
-    .cb_bits    (cb_bits),
-    .cb_k2      (cb_k2),
-    .cb_nent    (cb_nent),
-    .cb_entries (cb_entries),
-    .cb_free    (cb_free),
-    .pk_valid   (pk_valid),
-    .pk_data    (pk_data),
-    .pk_last    (pk_last),
-    .pk_ready   (pk_ready),
-    .idle       (idle)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (1'b0),
+    .feed_valid    (feed_valid),
+    .feed_data     (feed_data),
+    .feed_sob      (feed_sob),
+    .feed_ready    (feed_ready),
+    .cb_bits       (cb_bits),
+    .cb_k2         (cb_k2),
+    .cb_nent       (cb_nent),
+    .cb_entries    (cb_entries),
+    .cb_gain_max   (cb_gain_max),
+    .cb_length_max (cb_length_max),
+    .cb_free       (cb_free),
+    .pk_valid      (pk_valid),
+    .pk_data       (pk_data),
+    .pk_last       (pk_last),
+    .pk_ready      (pk_ready),
+    .idle          (idle)
   );
 
   always #0.5 clk = ~clk;
@@ -127,6 +131,8 @@ module engine_tb #(
       cb_bits <= 10'($urandom);
       cb_k2 <= 1'($urandom);
       cb_nent <= 5'($urandom);
+      cb_gain_max <= 6'($urandom);
+      cb_length_max <= 4'($urandom);
       for (int e = 0; e < 16; e++) begin
         cb_entries[48*e +: 48] <= {16'($urandom), 32'($urandom)};
       end
@@ -141,6 +147,22 @@ module engine_tb #(
     cb_nent <= books[17*index][20:16];
     for (int e = 0; e < 16; e++) begin
       cb_entries[48*e +: 48] <= books[17*index+1+e][47:0];
+    end
+
+    // Largest k*n - l and longest prefix of the used entries, from -8 and 0
+    begin
+      int gain_max;
+      int length_max;
+      gain_max = -8;
+      length_max = 0;
+      for (int e = 0; e < 16 && e < int'(books[17*index][20:16]); e++) begin
+        int gain;
+        gain = (books[17*index][10] ? 2 : 1) * int'(books[17*index+1+e][19:16]) - int'(books[17*index+1+e][3:0]);
+        if (gain > gain_max) gain_max = gain;
+        if (int'(books[17*index+1+e][3:0]) > length_max) length_max = int'(books[17*index+1+e][3:0]);
+      end
+      cb_gain_max <= 6'(gain_max);
+      cb_length_max <= 4'(length_max);
     end
     @(negedge clk);
   endtask

@@ -18,8 +18,11 @@ def field(word, low, width):
 def map_block(bits, header, entries):
     size = field(header, 0, 10)
     k = 2 if field(header, 10, 1) else 1
-    count = field(header, 16, 5)
+    count = min(field(header, 16, 5), 16)
     limit = 300 * k - size
+    used = entries[:count]
+    gain_max = max((k * field(e, 16, 4) - field(e, 0, 4) for e in used), default=0)
+    length_max = max((field(e, 0, 4) for e in used), default=0)
 
     def bit(p):
         return bits[p] if p < size else 0
@@ -27,9 +30,9 @@ def map_block(bits, header, entries):
     amps = []
     total = 0
     p = 0
-    while True:
+    while count and limit - total >= gain_max and size - p >= length_max:
         found = None
-        for e in range(min(count, 16)):
+        for e in range(count):
             length = field(entries[e], 0, 4)
             if p + length > size:
                 continue
@@ -40,8 +43,6 @@ def map_block(bits, header, entries):
             break
         length = field(entries[found], 0, 4)
         number = field(entries[found], 16, 4)
-        if total + k * number - length > limit:
-            break
         amps += [field(entries[found], 24 + 2 * a, 2) for a in range(number)]
         total += k * number - length
         p += length

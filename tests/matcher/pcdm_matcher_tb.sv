@@ -138,6 +138,8 @@ module pcdm_matcher_tb;
     int           hit;
     int           l;
     int           n;
+    int           gain_max;
+    int           length_max;
     logic         same;
     logic         b0;
     logic         b1;
@@ -150,8 +152,21 @@ module pcdm_matcher_tb;
     s = 0;
     n_out = 0;
 
-    // Shaped codewords
-    forever begin
+    // Largest k*n - l and longest prefix of the used entries
+    gain_max = 0;
+    length_max = 0;
+    for (int e = 0; e < header_nent(c); e++) begin
+      entry = store[c * CB_WORDS + 1 + e];
+      if (e == 0 || k * int'(entry[19:16]) - int'(entry[3:0]) > gain_max) begin
+        gain_max = k * int'(entry[19:16]) - int'(entry[3:0]);
+      end
+      if (int'(entry[3:0]) > length_max) begin
+        length_max = int'(entry[3:0]);
+      end
+    end
+
+    // Shaped codewords, until the room or the bits left run short
+    while (header_nent(c) > 0 && d0 - s >= gain_max && b - p >= length_max) begin
       hit = -1;
       for (int e = header_nent(c) - 1; e >= 0; e--) begin
         entry = store[c * CB_WORDS + 1 + e];
@@ -172,9 +187,6 @@ module pcdm_matcher_tb;
       entry = store[c * CB_WORDS + 1 + hit];
       l = int'(entry[3:0]);
       n = int'(entry[19:16]);
-      if (s + k * n - l > d0) begin
-        break;
-      end
       for (int a = 0; a < n; a++) begin
         amps[2 * (n_out + a) +: 2] = entry[24 + 2 * a +: 2];
       end

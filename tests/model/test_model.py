@@ -49,10 +49,13 @@ def test_block_invariants(name, codebook):
         p = 0
         for length, count, start in result.codewords:
             assert start == p
+            assert codebook.d0 - running >= codebook.c_max
+            assert codebook.bits - p >= codebook.l_max
             running += codebook.k * count - length
             assert running <= codebook.d0
             p += length
         assert p == result.switch_bit <= codebook.bits
+        assert result.reason == pm.switch_reason(codebook, p, running) or result.reason == "match"
 
         uniform = pm.BLOCK_AMPS - result.shaped_amps
         assert result.switch_bit + codebook.k * uniform >= codebook.bits
@@ -64,7 +67,102 @@ def test_fast_mapper_agrees(name, codebook):
     mapper = pm.FastMapper(codebook)
     for _ in range(50):
         block = [rng.getrandbits(1) for _ in range(codebook.bits)]
-        assert mapper.frame(block).amps == pm.map_block(block, codebook)
+        fast = mapper.frame(block)
+        slow = pm.frame_block(block, codebook)
+        assert (fast.amps, fast.codewords, fast.reason) == (slow.amps, slow.codewords, slow.reason)
+
+
+# Invertibility
+
+CASE_ENTRIES = [entry("0", "00"), entry("10", "01"), entry("11", "1")]
+
+
+def old_rule(block, codebook):
+    """The first framing rule: a codeword was taken when it fit the room after it."""
+    p = 0
+    running = 0
+    amps = []
+    while True:
+        match = pm.match_entry(block, p, codebook)
+        if match is None:
+            break
+        gain = codebook.k * match.count - match.length
+        if running + gain > codebook.d0:
+            break
+        amps += match.amps
+        running += gain
+        p += match.length
+    return amps + pm.uniform_amps(block, p, pm.BLOCK_AMPS - len(amps), codebook)
+
+
+def case_blocks():
+    # B = 270, k = 1, D0 = 30: thirty "0" fill the room, 119 "10" keep it,
+    # and two bits are left.
+    head = bits("0" * 30 + "10" * 119)
+    return head + bits("10"), head + bits("01")
+
+
+def test_old_rule_collides():
+    codebook = pm.Codebook(bits=270, k2=0, entries=CASE_ENTRIES)
+    first, second = case_blocks()
+    assert first != second
+    assert old_rule(first, codebook) == old_rule(second, codebook)
+
+
+def test_case_round_trip():
+    codebook = pm.Codebook(bits=270, k2=0, entries=CASE_ENTRIES)
+    assert (codebook.d0, codebook.c_max, codebook.l_max) == (30, 1, 2)
+    assert pm.is_invertible(codebook)
+    first, second = case_blocks()
+    results = [pm.frame_block(block, codebook) for block in (first, second)]
+
+    # The room falls below C_max after the thirty "0", whatever follows.
+    for result in results:
+        assert result.switch_bit == 30 and result.reason == "room"
+        assert result.amps[:60] == [0] * 60
+    assert results[0].amps != results[1].amps
+    for block, result in zip((first, second), results):
+        assert pm.unmap_block(result.amps, codebook) == block
+
+
+def test_bits_rule():
+    # Two bits are left after "11", fewer than the longest prefix of three,
+    # so the block switches although "0" would match.
+    codebook = pm.Codebook(bits=4, k2=0, entries=DR1_ENTRIES)
+    block = bits("11" "0" "1")
+    result = pm.frame_block(block, codebook)
+    assert result.codewords == [(2, 3, 0)]
+    assert result.reason == "bits" and result.switch_bit == 2
+    assert result.amps == [0, 0, 1, 0, 1] + [0] * 295
+    assert old_rule(block, codebook)[:10] == [0, 0, 1] + [0] * 6 + [1]
+    assert pm.unmap_block(result.amps, codebook) == block
+
+
+@pytest.mark.parametrize("name,codebook", CODEBOOKS, ids=[n for n, _ in CODEBOOKS])
+def test_round_trip(name, codebook):
+    assert pm.is_invertible(codebook)
+    rng = random.Random("trip" + name)
+    mapper = pm.FastMapper(codebook)
+    reasons = set()
+    for n in range(400):
+        # Biased blocks reach the block end with room to spare.
+        bias = (0.5, 0.1, 0.9)[n % 3]
+        block = [int(rng.random() < bias) for _ in range(codebook.bits)]
+        result = mapper.frame(block)
+        reasons.add(result.reason)
+        assert pm.unmap_block(result.amps, codebook) == block
+    if codebook.entries:
+        assert "room" in reasons
+
+
+def test_incomplete_codebook_is_not_invertible():
+    # "1" has no entry, so it switches at once, and "01" and "11" both give 1, 1.
+    codebook = pm.Codebook(bits=2, k2=0, entries=[entry("0", "1")])
+    assert not pm.is_invertible(codebook)
+    first = pm.frame_block(bits("01"), codebook)
+    second = pm.frame_block(bits("11"), codebook)
+    assert first.reason == "match" and second.reason == "match"
+    assert first.amps == second.amps == [1, 1] + [0] * 298
 
 
 # Hand-worked blocks
@@ -86,7 +184,7 @@ DR1_ENTRIES = [entry("0", "000000"), entry("100", "1"), entry("101", "01"), entr
 
 
 def test_dr1_switch_at_first_codeword():
-    # D0 = 4: "0" gives +5 and fails at once, although "0" then "100" totals +3.
+    # D0 = 4 is below C_max = 5, so the block is uniform from bit 0.
     codebook = pm.Codebook(bits=296, k2=0, entries=DR1_ENTRIES)
     block = bits("0100") + [0] * 292
     result = pm.frame_block(block, codebook)
@@ -95,14 +193,15 @@ def test_dr1_switch_at_first_codeword():
 
 
 def test_dr1_negative_term_then_switch():
-    # D0 = 10: "0" (+5), "0" (+5, S = 10 is allowed), "100" (-2), then "0" (+5) fails.
+    # D0 = 10 and C_max = 5, so codewords are taken while S <= 5. "0" (+5)
+    # and "0" (+5) are taken, and the block switches before "100" although
+    # three of them would bring the sum back to 4.
     codebook = pm.Codebook(bits=290, k2=0, entries=DR1_ENTRIES)
-    tail = [1, 1, 0, 1] * 71
-    block = bits("0" "0" "100" "0") + tail
+    block = bits("0" "0" "100" "100" "100") + [1, 1, 0, 1] * 69 + [0, 0, 0]
     result = pm.frame_block(block, codebook)
-    assert [(l, n) for l, n, _ in result.codewords] == [(1, 6), (1, 6), (3, 1)]
-    assert result.switch_bit == 5
-    expected = [0] * 12 + [1] + [0] + tail
+    assert [(l, n) for l, n, _ in result.codewords] == [(1, 6), (1, 6)]
+    assert result.switch_bit == 2 and result.reason == "room"
+    expected = [0] * 12 + block[2:]
     expected += [0] * (300 - len(expected))
     assert result.amps == expected
 
@@ -112,10 +211,10 @@ def test_block_end_and_zero_fill():
     codebook = pm.Codebook(bits=3, k2=0, entries=entries)
     assert pm.map_block(bits("011"), codebook) == [1, 0, 0, 0] + [0] * 296
 
-    # "11" would need bit 2, which does not exist in a 2-bit block.
+    # One bit is left, fewer than the longest prefix.
     codebook = pm.Codebook(bits=2, k2=0, entries=entries)
     result = pm.frame_block(bits("01"), codebook)
-    assert result.switch_bit == 1
+    assert result.switch_bit == 1 and result.reason == "bits"
     assert result.amps == [1, 1] + [0] * 298
 
 
@@ -142,7 +241,7 @@ def test_no_match_switches():
     codebook = pm.Codebook(bits=100, k2=0, entries=[entry("11", "000")])
     block = bits("11" "0" "1") + [1] * 96
     result = pm.frame_block(block, codebook)
-    assert result.switch_bit == 2
+    assert result.switch_bit == 2 and result.reason == "match"
     assert result.amps[:5] == [0, 0, 0, 0, 1]
 
 
