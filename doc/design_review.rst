@@ -180,6 +180,33 @@ here.
      - the model's inverse mapping on every project codebook, ``test=limits``
        (blocks that switch on the room and on the bits left where the old
        rule would have taken a codeword), every block against the reference
+   * - AR-4
+     - A core reset of the shortest legal length (8 ns) can fall between two
+       ``pclk`` edges, so the APB side never sees CORE.IN_RESET. An access
+       it has sent stays waiting, and the core, which takes a request only
+       after seeing it low, never answers. In the RTL the request
+       synchronizer's reset value passed for "seen low", so instead an
+       access that the APB side had refused was executed after the reset
+       (an arming refused with PSLVERR was pending afterwards).
+     - serious
+     - The core holds IN_RESET until the ``pclk`` side echoes it back, and
+       counts a request as seen low only after that. The copy after a reset
+       is driven by its own level, which only the last copy step clears.
+     - ``test=core_reset`` (an 8-cycle reset at every clk position within
+       ``pclk`` and every step of a store write or arming, and ``presetn``
+       held low across the end of a core reset)
+   * - AR-5
+     - The codebook after a core reset was not defined once an armed change
+       had taken effect. The APB side copied its own RATE, which followed an
+       armed change only when software had read RATE, so codebook 3 armed
+       to 7 at block 1000 and reset at block 1500 restarted with 3 while
+       the far end used 7. A pending arming was dropped without a trace.
+     - serious
+     - RATE lives in the core, follows the armed change and is kept through
+       a core reset. The reset drops a pending arming and sets
+       STATUS.CANCELLED, and blocks count from 0 again.
+     - ``test=rates`` (resets after and before an armed block, with no RATE
+       read in between)
 
 The later changes were reviewed from the requirements, the plan and the
 specification, without the RTL: the framing loop split into an exit loop

@@ -40,7 +40,8 @@ bits       field   meaning
 =========  ======  ==========================================================
 9:0        BITS    block length B in bits, 1 to 300 (K2 = 0) or 600 (K2 = 1)
 10         K2      uniform width k: 0 for one bit an amplitude, 1 for two
-20:16      NENT    number of entries, 0 to 16; entries NENT to 15 are ignored
+20:16      NENT    number of entries, 0 to 16; entries NENT to 15 are ignored,
+                   whatever the store holds there
 =========  ======  ==========================================================
 
 A codebook with NENT = 0 is the uniform mapping. Other bits read as zero.
@@ -173,13 +174,25 @@ completes with PSLVERR at once while ``CORE.IN_RESET`` is set, and waits while
 ``CORE.READY`` is clear. Every other offset reads as zero and completes with
 PSLVERR. Reads of CB_CMD return zero.
 
-STATUS holds bit 0 ARMED (an arming is pending), bit 1 LATE (an arming came
-after its block had started; sticky, cleared by writing 1) and bit 2 IDLE (no
-block anywhere in the core). Writes to other bits are ignored.
+STATUS holds the bits below. Writes to other bits are ignored.
+
+=====  =========  ============================================================
+bit    name       meaning
+=====  =========  ============================================================
+0      ARMED      an arming is pending
+1      LATE       an arming came after its block had started; sticky, cleared
+                  by writing 1
+2      IDLE       no block anywhere in the core
+3      CANCELLED  a core reset dropped a pending arming; sticky, cleared by
+                  writing 1
+=====  =========  ============================================================
 
 CORE is read in the ``pclk`` domain. IN_RESET is the core reset, synchronized
-into ``pclk``. READY is set once the core has taken the configuration copy that
-follows a reset, and it is clear while IN_RESET is set.
+into ``pclk``. The core holds it set after its reset until the ``pclk`` side
+has seen it, so a reset of any legal length is seen here, and IN_RESET can
+stay set for a few ``pclk`` cycles after the core reset ends. READY is set
+once the core has taken the configuration copy that follows a reset, and it
+is clear while IN_RESET is set.
 
 Register behaviour
 ------------------
@@ -189,7 +202,9 @@ Register behaviour
 - RATE.SEL selects the codebook of every block that the distributor starts
   from then on. A write while CTRL.EN = 1 completes with PSLVERR and changes
   nothing; use ARM instead. A read returns the codebook that the distributor
-  applies to its next block.
+  applies to its next block. The core keeps this value through its own
+  reset, so after an armed change has taken effect a core reset restarts
+  with the armed codebook.
 - A write to ARM sends {ARM_BLOCK, CB} to the core. If block ARM_BLOCK has not
   been started when it arrives, the arming is pending (STATUS.ARMED) until the
   distributor starts that block, which then and every later block use codebook
@@ -224,13 +239,22 @@ latency. Either can be asserted alone. A reset must be held low for at least
 eight cycles of its clock, with the clock running.
 
 A core reset drops every block in the core: staging FIFOs, input queues,
-pipelines, output buffers and the interleaver. Block counters, the pending
-arming, STATUS.LATE and every partition's codebook valid bit are cleared.
-``in_ready`` and ``out_valid`` are low during the reset. The APB registers keep
-their values. When the reset ends, the APB side copies CTRL, RATE and the 16
-headers into the core, and sets CORE.READY when the copy is done; ``in_ready``
-stays low until then. The first block taken after the reset is block 0, and
-its first amplitude is amplitude 0 of the next ``out_data`` beat.
+pipelines, output buffers and the interleaver. Block counters, STATUS.LATE
+and every partition's codebook valid bit are cleared. A pending arming is
+dropped and sets STATUS.CANCELLED, and block numbers count from 0 again, so
+an arming never applies across a core reset. RATE keeps the codebook of the
+next block. ``in_ready`` and ``out_valid`` are low during the reset. The APB
+registers keep their values. When the reset ends, the APB side copies CTRL
+and the 16 headers into the core, and sets CORE.READY when the copy is done;
+``in_ready`` stays low until then. The first block taken after the reset is
+block 0, and its first amplitude is amplitude 0 of the next ``out_data``
+beat.
+
+For example, codebook 3 runs and codebook 7 is armed for block 1000. A core
+reset at block 500 restarts with codebook 3, with STATUS.CANCELLED set, and
+the next block is block 0. A core reset at block 1500 restarts with codebook
+7 from block 0. Software that must change the rate after a reset arms it
+again with a block number of the new count.
 
 An APB reset returns every APB register to its reset value: CTRL, RATE,
 ARM_BLOCK, ARM, CB_ADDR and the CB_DATA words to zero, and each HDR[c] to
@@ -238,6 +262,9 @@ BITS = 300, K2 = 0, NENT = 0 (uniform 16-QAM). ``apb_pready`` is low during
 the reset. When it ends, the APB side sends CTRL.EN = 0 to the core before it
 serves any core access, so the core finishes the blocks it has taken and stops.
 The core keeps its copies of RATE and the headers; later writes replace them.
+The first copy after a later core reset brings the APB reset values into the
+core: the headers, and RATE = 0 unless RATE has been read or written, or ARM
+written, since the APB reset. It also clears STATUS.CANCELLED.
 
 pcdm_matcher ports
 ------------------
@@ -313,7 +340,12 @@ output buffer write and read    the read goes first; the write waits in its FIFO
 HDR or store write and a load   refused while the codebook is in use, so the
 of the same codebook            load always sees one version
 core access during core reset   PSLVERR at once, nothing changes
+core access waiting when a      PSLVERR; a CB_CMD.WRITE, RATE or STATUS write
+core reset starts               that had reached the core can have taken
+                                effect, and an arming that had is cancelled
 core access after core reset    waits until CORE.READY, then as usual
+core reset and a pending        the arming is dropped and STATUS.CANCELLED set
+arming
 access during APB reset         not taken
 first access after APB reset    local registers at once; core accesses wait
                                 until CTRL.EN = 0 has reached the core

@@ -109,12 +109,29 @@ first word was written, to cover the time before the partition shows it in
 
 The core flags its reset with a level that crosses into ``pclk``
 (``CORE.IN_RESET``). While it is set, any access that needs the core, new
-or already waiting, completes at once with ``apb_pslverr``. After a core
-reset the core takes a request only once it has seen the request low, so a
-request left high across the reset is not served twice. The APB side then
-copies the 16 headers, ``RATE`` and ``CTRL`` into the core, and ``in_ready``
-stays low until that copy is done (``CORE.READY``). After an APB reset alone
-it first sends ``CTRL.EN = 0`` and serves no core access before that.
+or already waiting, completes at once with ``apb_pslverr``. The shortest
+legal core reset is 8 ns, less than a ``pclk`` period, so a plain level
+could fall between two ``pclk`` edges. The core therefore holds the level
+after its reset until the ``pclk`` side echoes it back through a second
+``pcdm_sync``. The APB side drops any waiting request when it sees the
+level, and the core takes a request only once it has seen the request low
+after the echo, so a request left high across the reset is never served
+after it. The APB side then copies the 16 headers and ``CTRL`` into the
+core, and ``in_ready`` stays low until that copy is done (``CORE.READY``).
+The copy is driven by a second level, ``core_unconfigured``, which the
+core reset sets and only the last copy step clears, so a copy cut short by
+another reset, or held off by an APB reset, is started again. After an APB
+reset alone the APB side first sends ``CTRL.EN = 0`` and serves no core
+access before that.
+
+``RATE`` lives in the core and is not copied. The core keeps it through its
+own reset (that flop has no reset), so the core restarts with the codebook
+that its next block would have used, an armed change that has taken effect
+included. A pending arming is dropped by the reset and sets
+``STATUS.CANCELLED``, which has no reset either for the same reason. Both
+get their power-on value from the first copy after an APB reset, which sets
+``RATE`` to 0 and clears ``CANCELLED`` unless software has read or written
+``RATE``, or written ``ARM``, since that reset.
 
 Output interleaver
 ~~~~~~~~~~~~~~~~~~
@@ -442,9 +459,10 @@ it is in reset.
 reset       effect
 ==========  ==================================================================
 core alone  All blocks in the core are dropped: staging FIFOs, queues,
-            engines, output buffers and the interleaver. Block counters, the
-            pending arming, ``STATUS.LATE`` and the codebook valid bits are
-            cleared. ``in_ready`` and ``out_valid`` are low, the APB
+            engines, output buffers and the interleaver. Block counters,
+            ``STATUS.LATE`` and the codebook valid bits are cleared. A
+            pending arming is dropped with ``STATUS.CANCELLED``, and
+            ``RATE`` is kept. ``in_ready`` and ``out_valid`` are low, the APB
             registers keep their values, and core accesses complete at once
             with ``apb_pslverr``. After release the configuration is copied
             in again and ``in_ready`` rises only when ``CORE.READY`` is set.
