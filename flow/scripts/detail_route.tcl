@@ -11,8 +11,9 @@ if {![grt::have_routes]} {
   error "the database has no global routes"
 }
 set reports $::env(REPORTS_DIR)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set arguments [list -output_drc $reports/5_2_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -drc_report_iter_step 5 -or_seed 42 -verbose 1]
 detailed_route {*}$arguments
 
