@@ -108,6 +108,122 @@ check-floorplan-fault:
 	  openroad -no_init -no_splash -exit tests/cases/floorplan_fault.tcl
 	CHECK_ODB=$(RESULTS_DIR)/floorplan_fault.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Own checks of what signoff does not measure, on the placed netlists
+# (OWN_STAGE=place) or the flow's final ones (OWN_STAGE=final). Each -fault
+# target passes only if its check fails on a deliberately bad input.
+OWN_DIR := build/own
+OWN_STAGE ?= place
+OWN_LEVELS := $(if $(filter pcdm_top,$(LEVEL)),pcdm_top pcdm_matcher,$(LEVEL))
+own_netlists = $$(for level in $(OWN_LEVELS); do scripts/own_netlist.sh $$level $(OWN_STAGE) || echo missing-$$level-netlist; done)
+
+# must_fail TEXT, COMMAND: the command fails and prints TEXT
+must_fail = mkdir -p $(OWN_DIR); ! $(2) 2>&1 | tee $(OWN_DIR)/$@.out && grep -qF -- $(1) $(OWN_DIR)/$@.out
+
+.PHONY: own-checks check-scan check-scan-fault check-four-state check-four-state-netlist check-four-state-fault \
+  check-latency check-latency-fault check-cells check-cells-fault check-routed check-routed-fault
+
+own-checks: check-scan check-four-state check-four-state-netlist check-latency check-cells check-routed
+
+check-scan:
+	python3 scripts/scan_shift.py $(own_netlists) --work $(OWN_DIR)/scan_$(LEVEL)_$(OWN_STAGE)
+
+check-scan-fault:
+	python3 tests/cases/scan_fault.py $$(scripts/own_netlist.sh pcdm_matcher $(OWN_STAGE)) $(OWN_DIR)/scan_fault.v
+	$(call must_fail,'chain 3 no match',python3 scripts/scan_shift.py $(OWN_DIR)/scan_fault.v --work $(OWN_DIR)/scan_fault)
+
+check-four-state:
+	python3 scripts/four_state.py $(LEVEL)
+
+check-four-state-netlist:
+	python3 scripts/four_state.py $(LEVEL) $(own_netlists) --work $(OWN_DIR)/four_state_$(LEVEL)_$(OWN_STAGE)
+
+check-four-state-fault:
+	mkdir -p $(OWN_DIR)/four_state_fault
+	python3 tests/cases/four_state_fault.py rtl/pcdm_input_queue.sv $(OWN_DIR)/four_state_fault/pcdm_input_queue.sv
+	$(call must_fail,'UNKNOWN q_ready',python3 scripts/four_state.py pcdm_matcher \
+	  --replace rtl/pcdm_input_queue.sv=$(OWN_DIR)/four_state_fault/pcdm_input_queue.sv --work $(OWN_DIR)/four_state_fault)
+
+check-latency:
+	python3 scripts/latency.py
+
+check-latency-fault:
+	mkdir -p $(OWN_DIR)/latency_fault
+	python3 tests/cases/latency_fault.py rtl/pcdm_top.sv $(OWN_DIR)/latency_fault/pcdm_top.sv
+	$(call must_fail,'reads above the limit',python3 scripts/latency.py --replace rtl/pcdm_top.sv=$(OWN_DIR)/latency_fault/pcdm_top.sv \
+	  --work $(OWN_DIR)/latency_fault)
+	grep -qE 'min 7, max (8|9|[1-9][0-9]) cycles' $(OWN_DIR)/$@.out
+
+check-cells:
+	python3 scripts/check_cells.py $(foreach level,pcdm_matcher pcdm_top,$(level)/synth=build/$(level)/1_synth.v) \
+	  $$(for level in $(OWN_LEVELS); do echo $$level=$$(scripts/own_netlist.sh $$level $(OWN_STAGE)); done)
+
+check-cells-fault:
+	python3 tests/cases/cells_fault.py build/pcdm_matcher/1_synth.v $(OWN_DIR)/cells_fault.v
+	$(call must_fail,'names fakeram7_256x64',python3 scripts/check_cells.py pcdm_matcher=$(OWN_DIR)/cells_fault.v)
+	grep -qF 'SLVT share 50.0% is above 32%' $(OWN_DIR)/$@.out
+
+# The floorplan check on the routed database, which CI does not build
+check-routed:
+	CHECK_ROUTED=1 CHECK_ODB=$(RESULTS_DIR)/6_final.odb timeout 1800 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+ROUTED_FAULT_ODB ?= $(RESULTS_DIR)/6_final.odb
+
+check-routed-fault:
+	mkdir -p $(OWN_DIR)/routed_fault
+	CHECK_ODB=$(ROUTED_FAULT_ODB) FAULT_ODB=$(OWN_DIR)/routed_fault/$(LEVEL).odb \
+	  openroad -no_init -no_splash -exit tests/cases/routed_fault.tcl
+	$(call must_fail,'channel between u_matcher0 and u_matcher1 is 14.00 um',CHECK_ODB=$(OWN_DIR)/routed_fault/$(LEVEL).odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	grep -qF 'has wire or via on M3 in the keep-out' $(OWN_DIR)/$@.out
+
+# Flat timing of the top with the partition's netlist and SPEF in all four
+# slots, one sta session a mode and corner. The inputs are the flow's final
+# netlists and single SPEF, or with FLAT_SOURCE=signoff those of the last
+# signoff runs, whose SPEF paths hold {corner} for slow or fast.
+FLAT_DIR ?= build/flat
+FLAT_SOURCE ?= flow
+ifeq ($(FLAT_SOURCE),signoff)
+export FLAT_TOP_NETLIST ?= build/signoff/pcdm_top/layout/final.v
+export FLAT_TOP_SPEF ?= build/signoff/pcdm_top/parasitics/{corner}.spef
+export FLAT_MATCHER_NETLIST ?= build/signoff/pcdm_matcher/layout/final.v
+export FLAT_MATCHER_SPEF ?= build/signoff/pcdm_matcher/parasitics/{corner}.spef
+else
+export FLAT_TOP_NETLIST ?= build/pcdm_top/6_final.v
+export FLAT_TOP_SPEF ?= build/pcdm_top/6_final.spef
+export FLAT_MATCHER_NETLIST ?= build/pcdm_matcher/6_final.v
+export FLAT_MATCHER_SPEF ?= build/pcdm_matcher/6_final.spef
+endif
+export FLAT_SDC ?= flow/constraints/pcdm_top.sdc
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_THREADS ?= 4
+FLAT_TIMEOUT ?= 3600
+
+.PHONY: flat-timing flat-timing-fault
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR); verdict=PASS; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/$${mode}_$${corner}.log; \
+	    SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_DIR)/reports timeout $(FLAT_TIMEOUT) \
+	      sta -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $$log 2>&1 || verdict=FAIL; \
+	    grep -m 10 "^PROBLEM" $$log; \
+	    grep "^FLAT $$mode $$corner" $$log || { echo "FLAT $$mode $$corner: no result, see $$log"; verdict=FAIL; }; \
+	  done; \
+	done; \
+	echo "FLAT $$verdict"; test $$verdict = PASS
+
+# The partition's SPEF without its q_valid net, which crosses the edge: the
+# check must fail on the partly annotated nets
+flat-timing-fault:
+	@mkdir -p $(FLAT_DIR)/fault
+	python3 tests/cases/flat_spef_fault.py $(subst {corner},slow,$(FLAT_MATCHER_SPEF)) q_valid $(FLAT_DIR)/fault/pcdm_matcher.spef
+	! $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_DIR=$(FLAT_DIR)/fault \
+	  FLAT_MATCHER_SPEF=$(FLAT_DIR)/fault/pcdm_matcher.spef 2>&1 | tee $(FLAT_DIR)/fault/flat.out
+	grep -qF "FLAT FAIL" $(FLAT_DIR)/fault/flat.out
+	grep -qE "PROBLEM net of \S+ is partly annotated" $(FLAT_DIR)/fault/flat.out
+
 # An OpenROAD script in the level's settings, for debugging
 run-tcl:
 	SIGNOFF_MODE=flow $(OPENROAD) $(SCRIPT)

@@ -1,8 +1,9 @@
-# Floorplan and scan targets of a placed level
+# Floorplan and scan targets of a placed or routed level
 #
-# Run in openroad with CHECK_ODB set to a placed database and the level's flow
-# settings in the environment (make check-floorplan). Every miss is printed,
-# and the script exits non-zero on any of them.
+# Run in openroad with CHECK_ODB set to a placed or routed database and the
+# level's flow settings in the environment (make check-floorplan, make
+# check-routed). With CHECK_ROUTED=1 every signal net must also have wires.
+# Every miss is printed, and the script exits non-zero on any of them.
 
 set level $::env(DESIGN_NAME)
 read_db $::env(CHECK_ODB)
@@ -34,10 +35,14 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # Utilization
+# Fillers and decaps of a routed database are left out.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -185,11 +190,32 @@ proc macro_check {inst orient x_low x_high y_low y_high} {
 set rams {}
 set partitions {}
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
+  switch -glob [[$inst getMaster] getName] {
     fakeram7_128x64 { lappend rams $inst }
-    fakeram_256x64 { miss "[$inst getName] is a withdrawn 256x64 macro" }
+    *256x64* { miss "[$inst getName] is a withdrawn 256x64 macro" }
     pcdm_matcher { lappend partitions $inst }
   }
+}
+
+# SLVT share
+# Fillers, decaps and taps are not counted.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 0.0}]
+if {$slvt_share > 32.0} {
+  miss [format "SLVT share %.1f%% of %d cells is above 32%%" $slvt_share $logic_cells]
+} else {
+  pass [format "SLVT share %.1f%% of %d cells" $slvt_share $logic_cells]
 }
 if {$level eq "pcdm_matcher"} {
   if {[llength $rams] != 3} {
@@ -276,18 +302,32 @@ if {$level eq "pcdm_top"} {
       incr inside
     }
   }
+  # Vias count by their bottom layer, so V5 counts as M5. Special wires of
+  # the grid count too.
   foreach net [$block getNets] {
+    set shapes {}
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
+    if {$wire ne "NULL"} {
+      set shapes [$wire getShapes]
     }
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
+    foreach swire [$net getSWires] {
+      lappend shapes {*}[$swire getWires]
+    }
+    foreach shape $shapes {
+      if {[$shape xMax] <= $kx || [$shape yMax] <= $ky} {
         continue
       }
-      set layer [[$shape getTechLayer] getRoutingLevel]
-      if {$layer <= 5 && [$shape xMax] > $kx && [$shape yMax] > $ky} {
-        miss "net [$net getName] has wire on M$layer in the keep-out"
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        set layer [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set layer [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {$layer >= 1 && $layer <= 5} {
+        miss "net [$net getName] has wire or via on M$layer in the keep-out"
         incr inside
         break
       }
@@ -320,6 +360,30 @@ foreach net [$block getNets] {
       miss "net [$net getName] is routed above $limit"
       break
     }
+  }
+}
+
+# Routed nets
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  set unrouted 0
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+      if {$unrouted <= 5} {
+        miss "net [$net getName] has no wire"
+      }
+    } else {
+      incr routed
+    }
+  }
+  if {$unrouted > 0} {
+    miss "$unrouted signal nets have no wire"
+  } else {
+    pass "$routed signal nets routed"
   }
 }
 
