@@ -33,6 +33,9 @@ export SCAN_CHAINS := 8
 export PLACE_DENSITY := 0.60
 export NUM_CORES := 8
 
+# Repair may fill the strip; the partitions' area counts in the utilization
+export MAX_UTILIZATION := 92
+
 # Early sign-off checks, on the netlist until the top is placed
 EARLY_INPUT ?= build/pcdm_top/1_synth.v
 
