@@ -148,11 +148,25 @@ partition in the same cycle. The beats go through a six-beat skid buffer in
 front of ``out_data``, and the issue logic keeps at most seven beats in
 flight.
 
-The stream has no gaps, so while ``CTRL.EN`` is set a beat that holds the
-tail of a block waits for the next block. When ``CTRL.EN`` is clear and
-neither the distributor nor the partition due next holds a block for 15
-cycles, that beat is sent with zero fill. The next block after the stop
-then starts at amplitude 0 of a new beat, as after a core reset.
+The residue amplitudes of a read leave with the next beat, so a read that
+leaves a residue must be followed by another read in the next cycle. The
+residue keeps its size from pair to pair and grows by 44 (mod 64) at each
+block, so it is empty again only after 16 blocks (4800 amplitudes, 75
+beats). We therefore read in runs. A read that leaves a residue is made only
+in a run, and a run starts only when every partition holds at least four
+finished blocks, which covers the current block and the 15 after it. Once
+started, a run never waits for a block. For example, after a reset the
+first block's pairs 0 to 3 leave at once, but its last pair and everything
+after it wait until blocks 1 to 15 are finished.
+
+The stream has no gaps, so when the input stops the last beat cannot be
+completed. If no block has finished for 63 cycles, the interleaver sends
+what the partitions hold without waiting for the run to fill, and the tail
+of the last block then waits in the residue for the next block. Only then
+can a read wait longer than the latency limit. When ``CTRL.EN`` is clear
+and neither the distributor nor the partition due next holds a block for 15
+cycles, the beat with the tail is sent with zero fill. The next block after
+the stop then starts at amplitude 0 of a new beat, as after a core reset.
 
 Matcher partition
 -----------------
@@ -433,7 +447,8 @@ edge  step
 ====  ===============================================================
 
 An amplitude of the pair that does not fit the current beat waits in the
-residue and leaves one beat later. So the latency from the SRAM read edge is
+residue and leaves one beat later, because reads that leave a residue are
+issued back to back (see Output interleaver). So the latency from the SRAM read edge is
 3 cycles for the first amplitude of a pair and 4 for one held in the
 residue, and counted from the request flop it is 5 and 6. The residue case
 uses the whole limit. A register added anywhere between the request flop and
