@@ -238,6 +238,12 @@ synchronized in their own domains, with two ``clk`` or ``pclk`` edges of
 latency. Either can be asserted alone. A reset must be held low for at least
 eight cycles of its clock, with the clock running.
 
+At power-up both resets must be asserted, and ``rst_n`` must stay low until
+``presetn`` has been low for at least three ``pclk`` cycles with ``pclk``
+running. The APB side's handshake flops take their reset values only at the
+third ``pclk`` edge, and a core released earlier samples them before they
+hold a value.
+
 A core reset drops every block in the core: staging FIFOs, input queues,
 pipelines, output buffers and the interleaver. Block counters, STATUS.LATE
 and every partition's codebook valid bit are cleared. A pending arming is

@@ -108,11 +108,14 @@ module four_state_top_tb;
     apb_penable = 1'b0;
   endtask
 
-  // Both resets for 20 cycles of their clocks, then idle and register reads
+  // Both resets for 20 cycles of their clocks, the core's held until the APB
+  // reset has acted, as the power-up rule asks, then idle and register reads
   initial begin
     fork
       begin
         repeat (20) @(posedge clk);
+        repeat (4) @(posedge pclk);
+        @(posedge clk);
         #0.1 rst_n = 1'b1;
         core_checking = 1'b1;
       end
