@@ -81,9 +81,9 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(BLOCK_GDS)
 # every view the slow clock-to-output
 $(RESULTS_DIR)/views/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS) flow/scripts/views.tcl
 	@mkdir -p $(RESULTS_DIR)/views
-	$(call run_stage,4_views_slow,VIEW_CORNER=slow SIGNOFF_MODE=func $(OPENROAD) flow/scripts/views.tcl)
-	$(call run_stage,4_views_typical,VIEW_CORNER=typical SIGNOFF_MODE=func $(OPENROAD) flow/scripts/views.tcl)
-	$(call run_stage,4_views_fast,VIEW_CORNER=fast SIGNOFF_MODE=func $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,4_views_slow,VIEW_CORNER=slow SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,4_views_typical,VIEW_CORNER=typical SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/views.tcl)
+	$(call run_stage,4_views_fast,VIEW_CORNER=fast SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/views.tcl)
 
 $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS) &:
 	$(MAKE) views LEVEL=pcdm_matcher
