@@ -2,6 +2,8 @@
 # What CI runs on every landing. The function checks and the flow run side by
 # side; each step's log is in build/ci/. The partition goes through detailed
 # placement, because the utilization target holds after placement repair.
+# The top's scan shift and the routed floorplan check need databases that CI
+# does not build, so they run outside it (make own-checks).
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -45,16 +47,25 @@ flow_steps() {
   step floorplan_fault must_fail floorplan_fault_check \
     $'MISS u_queue.u_ring.u_ram is R0, expected MY\nMISS port q_valid is on the south edge' \
     make check-floorplan-fault LEVEL=pcdm_matcher CHECK_ODB=build/pcdm_matcher/3_place.odb
+  step scan_matcher make check-scan LEVEL=pcdm_matcher
+  step scan_fault make check-scan-fault LEVEL=pcdm_matcher
   step synth_top make synth LEVEL=pcdm_top
   step early_top signoff run signoff/pcdm_top.toml --early build/pcdm_top/1_synth.v --out build/ci/signoff_early_top
+  step cells make check-cells LEVEL=pcdm_matcher
+  step cells_fault make check-cells-fault
 }
 
 flow_steps > build/ci/flow_steps.txt 2>&1 &
 flow=$!
 
 step model python3 -m pytest -q tests/model
-step signoff_top signoff run signoff/pcdm_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_top
-step signoff_matcher signoff run signoff/pcdm_matcher.toml --only lock,design --out build/ci/signoff_matcher
+step signoff_top signoff run signoff/pcdm_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top
+step signoff_matcher signoff run signoff/pcdm_matcher.toml --only lock,design,coverage --out build/ci/signoff_matcher
+step four_state_top make check-four-state LEVEL=pcdm_top
+step four_state_matcher make check-four-state LEVEL=pcdm_matcher
+step four_state_fault make check-four-state-fault
+step latency make check-latency
+step latency_fault make check-latency-fault
 
 wait "$flow"
 cat build/ci/flow_steps.txt

@@ -52,3 +52,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops at the floorplan and stitched into chains after global placement; test_mode only forces the clock gates open in scan test and is low in functional mode"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "pcdm_apb_regs"
+text = ["default: begin", "end else if (launch) begin"]
+reason = "the handshake state never takes its fourth code, and the payload flops are clocked through a gate that opens only on launch or reset, so they see no edge with neither"
+
+[[coverage.exclude]]
+module = "pcdm_codebook_store"
+text = ["default: begin"]
+reason = "the store state never takes its fourth code"
+
+[[coverage.exclude]]
+module = "pcdm_core_regs"
+text = ["default: begin", "if (write_header) begin"]
+reason = "the handshake state never takes its eighth code, and the header flops are clocked through a gate that opens only on write_header"
+
+[[coverage.exclude]]
+module = "pcdm_engine_loop"
+text = ["if (registered(j)) begin"]
+reason = "the loop runs over levels 1 to LEVELS-1, where registered(j) is always true"
+
+[[coverage.exclude]]
+module = "pcdm_engine_resolve"
+text = ["return (left < span) ? left : span;"]
+reason = "node_length is only asked for a left child that has a right sibling, and such a node is never the short last one"
