@@ -56,3 +56,4 @@ export MIN_CLOCK_LAYER := M4
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export KLAYOUT_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.map
 export CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
