@@ -8,12 +8,15 @@ import pya
 def_file = globals()["def"]
 lef_files = lefs.split()
 width = int(globals().get("width", "900"))
+# A routed level's fill hides everything under its outlines, so routed
+# pictures show wires and macros only
+routed = globals().get("routed", "0") == "1"
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lef_files
 config.macro_resolution_mode = 1
-config.produce_cell_outlines = True
+config.produce_cell_outlines = not routed
 config.produce_placement_blockages = True
 config.produce_routing_blockages = False
 

@@ -205,8 +205,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
+# Setup is repaired in func, because shift runs at a tenth of the clock;
+# hold is repaired with the test controls free, so shift paths get it too
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(MAX_UTILIZATION)
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring

@@ -13,8 +13,14 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# Parasitics from the routed wires, one set for every corner
+# The database and DEF are written ahead of extraction, because
+# extract_parasitics drops the router's patches (its minimum-area fixes)
 set results $::env(RESULTS_DIR)
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
+# Parasitics from the routed wires, one set for every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
@@ -22,7 +28,3 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/6_final.spef
 }
 report_stage 6_final
-
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
