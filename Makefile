@@ -230,3 +230,11 @@ run-tcl:
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+# The top's bump feed points for sign-off's IR-drop check, from the power
+# grid of its floorplan
+bumps:
+	$(MAKE) floorplan LEVEL=pcdm_top
+	echo "read_db build/pcdm_top/2_floorplan.odb; write_def build/pcdm_top/2_floorplan.def" > build/pcdm_top/write_def.tcl
+	openroad -no_init -no_splash -exit build/pcdm_top/write_def.tcl > build/pcdm_top/logs/write_def.log 2>&1
+	python3 scripts/bump_sources.py build/pcdm_top/2_floorplan.def signoff/pcdm_top_bumps.toml

@@ -1,5 +1,5 @@
 # Top level, with the matcher partition as a hardened block
-include = "signoff/pcdm_top.limits.toml"
+include = ["signoff/pcdm_top.limits.toml", "signoff/pcdm_top_bumps.toml"]
 design = "designs/pcdm_top.json"
 
 [vars]
