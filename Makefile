@@ -20,7 +20,7 @@ run_stage = mkdir -p $(LOG_DIR) $(REPORTS_DIR); $(TIMED) $(2) > $(LOG_DIR)/$(1).
 
 FLOW_SCRIPTS := flow/scripts/load.tcl flow/$(LEVEL).mk flow/platform.mk
 
-.PHONY: synth floorplan global_place place cts grt route finish gds views early ci check-floorplan check-floorplan-fault run-tcl clean
+.PHONY: synth floorplan global_place place cts grt route finish gds views signoff bumps early ci check-floorplan check-floorplan-fault run-tcl clean
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -238,3 +238,7 @@ bumps:
 	echo "read_db build/pcdm_top/2_floorplan.odb; write_def build/pcdm_top/2_floorplan.def" > build/pcdm_top/write_def.tcl
 	openroad -no_init -no_splash -exit build/pcdm_top/write_def.tcl > build/pcdm_top/logs/write_def.log 2>&1
 	python3 scripts/bump_sources.py build/pcdm_top/2_floorplan.def signoff/pcdm_top_bumps.toml
+
+# Every level to GDS, the sign-off command on each and the own checks
+signoff:
+	scripts/signoff_all.sh

@@ -1,15 +1,16 @@
 Runs
 ====
 
-Every placement run of the two levels so far, in order. Slack is at the slow
-corner (SS, 0.63 V, 100 C) in ``func`` with 5% OCV and 30 ps setup
-uncertainty, and hold at the fast corner with 8 ps, both on estimated
-parasitics before the clock tree. No run has reached global routing yet, so
-overflow and DRC counts do not exist. Runs R1 to R11 were made on RTL
-revisions between commits, while the engine and the top's control were being
-reworked, so the last column names the commit they followed. R12 to R15 are
-on committed RTL. Area is the placed cell and macro area, with the flow's
-utilization of the core (the top's counts the four partition abstracts).
+Every run of the two levels so far, in order. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in ``func`` with 5% OCV and 30 ps setup uncertainty, and
+hold at the fast corner with 8 ps. Up to R15 both are on estimated parasitics
+before the clock tree; the stage column says where a later run's figures
+come from (placement, clock tree, global route, or the final database with
+extracted parasitics). Runs R1 to R11 were made on RTL revisions between
+commits, while the engine and the top's control were being reworked, so the
+last column names the commit they followed. Area is the placed cell and
+macro area, with the flow's utilization of the core (the top's counts the
+four partition abstracts).
 
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 run    level         W   cells     WNS (ps)    TNS (ns)  hold      overf  DRC  area (um2), util   RTL
@@ -30,9 +31,19 @@ R12    pcdm_matcher  28  65,137    -354.6      -56.5     -9.8      --     --   1
 R13    pcdm_matcher  28  65,728    -47.8       -3.12     -9.8      --     --   10,307, 46%        434b70d
 R14    pcdm_top      28  33,174    -142.5      -8.73     +0.5      --     --   97,503, 82%        434b70d
 R15    pcdm_top      28  32,870    -33.4       -0.27     -4.7      --     --   97,477, 82%        7ffdeb7
+R16    pcdm_matcher  28  65,728    -17.3       -0.99     +6.4      --     --   11,075, 49%        434b70d, tree
+R17    pcdm_matcher  28  64,047    -57.4       -6.74     -8.7      --     --   10,002, 46%        aa682d2, place
+R17    pcdm_matcher  28  64,047    -3.0        -0.012    +6.6      --     --   10,709, 49%        aa682d2, tree
+R17    pcdm_matcher  28  64,047    -0.9        -0.001    +9.8      0      --   --                 aa682d2, groute
+R17    pcdm_matcher  28  64,047    -35.6       -1.02     +2.2      0      1    10,735, 49%        aa682d2, final
+R18    pcdm_top      28  32,864    -113.0      -26.12    -14.1     --     --   94,953, 81%        b83b472, place
+R18    pcdm_top      28  32,864    -232.0      -89.58    +8.0      --     --   95,212, 82%        b83b472, tree
+R18    pcdm_top      28  32,864    -94.8       -30.58    +9.9      0      --   95,237, 82%        b83b472, groute
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
 engine's size), R2 (the engine's stall path), R4 to R11 (control depth at the
 top), R12 and R13 (the engine's placed long paths), R14 and R15 (the top on the
-W = 28 partition), and the window width.
+W = 28 partition), R16 and R17 (the partition's first clock trees), R17 and
+R18 (the first full pass to GDS and sign-off), and the window width. The
+sign-off runs write their figures to ``signoff.csv``.

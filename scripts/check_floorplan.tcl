@@ -5,6 +5,37 @@
 # check-routed). With CHECK_ROUTED=1 every signal net must also have wires.
 # Every miss is printed, and the script exits non-zero on any of them.
 
+# wire_points WIRE: routing level, x and y of each point of a routed wire,
+# vias by their bottom layer
+proc wire_points {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  set level 0
+  set x 0
+  set y 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set level [[$decoder getLayer] getRoutingLevel]
+    } elseif {$op == $::odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+      lappend points $level $x $y
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+      lappend points $level $x $y
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend points [[[$decoder getTechVia] getBottomLayer] getRoutingLevel] $x $y
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      lappend points [[[$decoder getVia] getBottomLayer] getRoutingLevel] $x $y
+    }
+  }
+  return $points
+}
+
 set level $::env(DESIGN_NAME)
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -305,11 +336,17 @@ if {$level eq "pcdm_top"} {
   # Vias count by their bottom layer, so V5 counts as M5. Special wires of
   # the grid count too.
   foreach net [$block getNets] {
-    set shapes {}
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set shapes [$wire getShapes]
+      foreach {layer x y} [wire_points $wire] {
+        if {$x > $kx && $y > $ky && $layer >= 1 && $layer <= 5} {
+          miss "net [$net getName] has wire or via on M$layer in the keep-out"
+          incr inside
+          break
+        }
+      }
     }
+    set shapes {}
     foreach swire [$net getSWires] {
       lappend shapes {*}[$swire getWires]
     }
@@ -355,8 +392,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+  foreach {layer x y} [wire_points $wire] {
+    if {$layer > $limit_level} {
       miss "net [$net getName] is routed above $limit"
       break
     }
@@ -456,7 +493,10 @@ foreach bterm [$block getBTerms] {
           set last [$inst getName]
           break
         } elseif {[regexp {^(BUF|INV|HB)} $master] && ![$iterm isOutputSignal]} {
-          lappend frontier [[$inst findITerm Y] getNet]
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend frontier $out
+          }
         }
       }
     }

@@ -78,3 +78,42 @@ reason = "the loop runs over levels 1 to LEVELS-1, where registered(j) is always
 module = "pcdm_engine_resolve"
 text = ["return (left < span) ? left : span;"]
 reason = "node_length is only asked for a left child that has a right sibling, and such a node is never the short last one"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned and the APB byte address bits 1:0 are ignored"
+
+# Crossings between clk and pclk, and the two reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.u_core_sync.stage2[1]", "u_core_regs.acknowledge", "u_core_regs.core_in_reset", "u_core_regs.core_unconfigured"]
+reason = "the APB request and the echo of the core-in-reset level into clk, and the acknowledge and the core's reset and configuration levels into pclk, each through a two-flop pcdm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin, asserted asynchronously and released through the two-flop pcdm_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+modes = ["func"]
+reason = "the APB reset pin, asserted asynchronously and released through the two-flop pcdm_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_op", "u_apb_regs.request_data", "u_apb_regs.request_address"]
+reason = "held by the APB side from the rise of its request until it sees the acknowledge, and taken by the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_data", "u_core_regs.response_error"]
+reason = "held by the core from the rise of the acknowledge until the request falls, and taken by the APB side only on the synchronized acknowledge"
+
+# The workload run keeps pclk at its sign-off period, so that its power holds
+[power]
+workload = "test=workload +pclk_ns=10"
