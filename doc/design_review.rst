@@ -207,6 +207,16 @@ here.
        STATUS.CANCELLED, and blocks count from 0 again.
      - ``test=rates`` (resets after and before an armed block, with no RATE
        read in between)
+   * - AR-6
+     - The plan's header held only B and k, so a slot changed from a shaped
+       codebook to uniform would still load its old entries, and a slot
+       never written would load whatever the SRAM held at power-up.
+     - serious in the plan, handled in the design
+     - The header carries NENT (0 to 16, reset 0), and the partition ignores
+       entries at or above it whatever the store holds.
+     - ``test=offsets`` (a header write alone cuts a stored 16-entry codebook
+       to NENT = 0 and to 5), and the gate simulations, which start the
+       SRAMs at random
 
 The later changes were reviewed from the requirements, the plan and the
 specification, without the RTL: the framing loop split into an exit loop
