@@ -20,7 +20,7 @@ run_stage = mkdir -p $(LOG_DIR) $(REPORTS_DIR); $(TIMED) $(2) > $(LOG_DIR)/$(1).
 
 FLOW_SCRIPTS := flow/scripts/load.tcl flow/$(LEVEL).mk flow/platform.mk
 
-.PHONY: synth floorplan global_place place cts grt route finish gds views signoff bumps early ci check-floorplan check-floorplan-fault run-tcl clean
+.PHONY: synth floorplan global_place place cts grt route finish gds eco views signoff bumps early ci check-floorplan check-floorplan-fault run-tcl clean
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -67,6 +67,14 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_2_route.odb $(SDC_FILE) $(FLOW_SCRI
 	$(call run_stage,6_finish,SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/finish.tcl)
 	@grep "^Timing" $(LOG_DIR)/6_finish.log
 
+# ECO on the routed database: repair on extracted parasitics, incremental
+# routing, fill and extraction, written as a database of its own
+eco: $(RESULTS_DIR)/7_eco.gds
+
+$(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/report.tcl
+	$(call run_stage,7_eco,SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/eco.tcl)
+	@grep "^Timing" $(LOG_DIR)/7_eco.log
+
 # GDS: the DEF streamed with the cells' GDS by the installed flow's script,
 # with a technology file whose LEF paths are written for this folder
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(BLOCK_GDS)
@@ -75,6 +83,11 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(BLOCK_GDS)
 	  --reference-dir $(RESULTS_DIR) --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(LOG_DIR)/6_gds.log 2>&1
 	$(call run_stage,6_gds_merge,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
 	  -rd in_def=$(RESULTS_DIR)/6_final.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+$(RESULTS_DIR)/7_eco.gds: $(RESULTS_DIR)/7_eco.odb $(BLOCK_GDS) $(RESULTS_DIR)/6_final.gds
+	$(call run_stage,7_gds_merge,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(RESULTS_DIR)/7_eco.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # One session a corner, because a session with several corners loaded gives
@@ -164,9 +177,9 @@ check-cells-fault:
 
 # The floorplan check on the routed database, which CI does not build
 check-routed:
-	CHECK_ROUTED=1 CHECK_ODB=$(RESULTS_DIR)/6_final.odb timeout 1800 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ROUTED=1 CHECK_ODB=$(FINAL_ODB) timeout 1800 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-ROUTED_FAULT_ODB ?= $(RESULTS_DIR)/6_final.odb
+ROUTED_FAULT_ODB ?= $(FINAL_ODB)
 
 check-routed-fault:
 	mkdir -p $(OWN_DIR)/routed_fault
@@ -188,8 +201,8 @@ export FLAT_TOP_SPEF ?= build/signoff/pcdm_top/parasitics/{corner}.spef
 export FLAT_MATCHER_NETLIST ?= build/signoff/pcdm_matcher/layout/final.v
 export FLAT_MATCHER_SPEF ?= build/signoff/pcdm_matcher/parasitics/{corner}.spef
 else
-export FLAT_TOP_NETLIST ?= build/pcdm_top/6_final.v
-export FLAT_TOP_SPEF ?= build/pcdm_top/6_final.spef
+export FLAT_TOP_NETLIST ?= build/pcdm_top/7_eco.v
+export FLAT_TOP_SPEF ?= build/pcdm_top/7_eco.spef
 export FLAT_MATCHER_NETLIST ?= build/pcdm_matcher/6_final.v
 export FLAT_MATCHER_SPEF ?= build/pcdm_matcher/6_final.spef
 endif

@@ -31,3 +31,6 @@ EARLY_INPUT ?= build/pcdm_matcher/3_place.odb
 
 # Routing: the kit's stock global-route adjustment on M2 to M6
 export GRT_ADJUSTMENT := 0.25
+
+# The routed database that sign-off reads
+export FINAL_ODB := build/pcdm_matcher/6_final.odb

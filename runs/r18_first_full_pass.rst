@@ -1,5 +1,5 @@
-R17 and R18: the first full pass to GDS and sign-off
-====================================================
+R17 to R19: the first full pass to GDS and sign-off
+===================================================
 
 R17 is the partition on the RTL of commit aa682d2 and R18 the top on the
 RTL of b83b472, both through the clock tree, global and detailed route,
@@ -75,7 +75,41 @@ setup, func, SS          -6.2 ps, 10 of 9,538 endpoints, -21.5 ps
 hold, func, FF           -0.7 ps, 2 endpoints
 top cells                32,864 synthesized
 die, core                531.36 x 227.88 um, 529.20 x 225.72 um
+power                    133.8 mW, of it 125.3 mW in the four
+                         partitions and the two SRAMs
+static IR drop           2.42% on VSS, 2.25% on VDD (share 2%), at
+                         the codebook store's second SRAM
+passed                   bench, coverage, mutants, gatesim, lvs,
+                         crossings (after the entries were written),
+                         routing, placement, grid, power
 =======================  ===========================================
+
+The top's first whole run also showed two configuration gaps, both mended
+and checked by a run of the affected checks: the crossings between clk and
+pclk had no entries yet, and the workload run kept pclk at the bench's
+3.3 ns while func signs it off at 10 ns, so its power was refused.
+
+Flat timing
+-----------
+
+``make flat-timing`` read the top's netlist with the partition's in all
+four slots and each level's extracted parasitics:
+
+===========  ============  ===========  ======================================
+mode, corner setup (ps)    hold (ps)    crossings (ps)
+===========  ============  ===========  ======================================
+func, SS     -35.8         +11.6        into partitions +71.1, out -8.8
+func, FF     +99.4         -7.7         into partitions +37.9, out +1.2
+shift, SS    +637.7        +27.1        --
+shift, FF    +823.7        +6.1         into partitions +37.9, out +22.7
+===========  ============  ===========  ======================================
+
+The setup miss is the partitions' own. The hold miss at FF (TNS -0.18 ns)
+lies inside the partitions, in the framing loop, which the partition alone
+meets by 2.2 ps: its clock arrives through the top's tree with another slew,
+so the partition needs more hold margin than the 10 ps of its flow. The
+registers on the crossings spread by 110 ps at SS. The 18 floating drivers
+are the buffers that the top's chain stitch leaves behind.
 
 At global route the top read -94.8 ps and 30.6 ns of negative slack, nearly
 all of it from ``u_matcher3/q_ready``, which crosses the die to the
@@ -89,3 +123,26 @@ scan outputs, which the chain stitch joins straight to the last partition's
 pins and so leaves without a port buffer. The stitch also leaves the eight
 buffers that served the tied-off outputs, undriven (structure) and floating
 (flat timing).
+
+ECO on the routed top (R19)
+---------------------------
+
+``make eco LEVEL=pcdm_top`` reads the routed top with its extracted
+parasitics, removes the fill, locks every placed cell, and runs
+repair_design, setup repair in func with 5 ps of margin and hold repair with
+5 ps. Only new and resized cells are then legalized, the wires of every net
+on them are destroyed, and global and detailed routing run incrementally
+before fill and extraction::
+
+    [INFO RSZ-0034] Found 62 slew violations.
+    [INFO RSZ-0094] Found 10 endpoints with setup violations.
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.
+    ECO: 33 new or resized cells
+    Timing: setup WNS 9.8 ps, TNS 0.0 ps (slow); hold WNS 4.9 ps, TNS 0.0 ps (fast)
+
+The stage took 21 minutes on six threads, and detailed routing ended with no
+marker. Sign-off now reads the ECO's database and GDS. A run of the layout
+and timing checks on them (not the bench, coverage, mutants, gate
+simulation or the deck) passes slack at every mode and corner, placement,
+grid, parasitics, corners and crossings, and leaves 47 pins over the slew
+limit at SS (worst 371.9 ps, against 68 and 443.8 ps before).

@@ -39,6 +39,8 @@ R17    pcdm_matcher  28  64,047    -35.6       -1.02     +2.2      0      1    1
 R18    pcdm_top      28  32,864    -113.0      -26.12    -14.1     --     --   94,953, 81%        b83b472, place
 R18    pcdm_top      28  32,864    -232.0      -89.58    +8.0      --     --   95,212, 82%        b83b472, tree
 R18    pcdm_top      28  32,864    -94.8       -30.58    +9.9      0      --   95,237, 82%        b83b472, groute
+R18    pcdm_top      28  32,864    -6.2        -0.022    -0.7      0      0    95,237, 82%        b83b472, final
+R19    pcdm_top      28  32,864    +9.8        0         +4.9      0      0    95,238, 82%        b83b472, ECO
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the

@@ -7,7 +7,12 @@ level=$1
 stage=${2:-place}
 
 if [ "$stage" = final ]; then
-  echo "build/$level/6_final.v"
+  # the ECO's netlist where the level has one
+  if [ -f "build/$level/7_eco.v" ]; then
+    echo "build/$level/7_eco.v"
+  else
+    echo "build/$level/6_final.v"
+  fi
   exit 0
 fi
 

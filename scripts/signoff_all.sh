@@ -21,7 +21,7 @@ step() {
 }
 
 step flow_matcher make gds views LEVEL=pcdm_matcher
-step flow_top make gds LEVEL=pcdm_top
+step flow_top make gds eco LEVEL=pcdm_top
 step signoff_matcher signoff run signoff/pcdm_matcher.toml --record
 step signoff_top signoff run signoff/pcdm_top.toml --record
 step scan_matcher make check-scan LEVEL=pcdm_matcher OWN_STAGE=final

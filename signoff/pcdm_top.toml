@@ -7,8 +7,8 @@ views = "build/pcdm_matcher/views"
 
 [files]
 synth = "build/pcdm_top/1_synth.v"
-odb = "build/pcdm_top/6_final.odb"
-gds = "build/pcdm_top/6_final.gds"
+odb = "build/pcdm_top/7_eco.odb"
+gds = "build/pcdm_top/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,82 @@
+# ECO on the routed database: electrical, setup and hold repair on the
+# extracted parasitics, with only new and resized cells moving, then
+# incremental routing, fill and extraction
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+source flow/scripts/report.tcl
+set_dont_use $::env(DONT_USE)
+set results $::env(RESULTS_DIR)
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_final.spef
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5 -max_passes $::env(REPAIR_PASSES)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 5
+
+# New cells and resized ones move; the rest stay where they were routed
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO: [llength $touched] new or resized cells"
+
+# Nets whose pins changed or moved lose their wires and are routed again
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $results/7_eco.odb
+write_def $results/7_eco.def
+write_verilog $results/7_eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/7_eco.spef
+}
+report_stage 7_eco

@@ -22,7 +22,9 @@ corner, the two output buffer banks in the north-east corner, all signal
 pins on the north edge.
 
 The design is **not signed off**. Both levels have been through the whole
-flow to GDS and through a whole `signoff run` once (runs R17 and R18). The
+flow to GDS and through a whole `signoff run` once (runs R17 and R18), and
+the top through an ECO on its routed database that closes its own timing
+(R19). The
 partition's verdict is SIGNOFF FAIL, because its mutant score is below the
 bar, and the top's is open on the items listed below. RTL freeze has not
 been declared.
@@ -32,13 +34,14 @@ been declared.
 The partition's figures come from its layout of commit d04e7f6 (RTL of
 aa682d2) and the `signoff run signoff/pcdm_matcher.toml --record` on it; the
 top's from its layout on 136d5dc (RTL of b83b472) and the same command on
-it. Runs are listed in `runs/runs.rst`, with the record of this pass in
+it (R18), and for its timing and layout checks from a run of those checks
+on the database of its ECO stage (R19), which sign-off now reads. Runs are listed in `runs/runs.rst`, with the record of this pass in
 `runs/r18_first_full_pass.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition -35.6 ps (154 endpoints, TNS -1.02 ns); top -6.2 ps (10 endpoints, TNS -21.5 ps) | R17, R18 sign-off |
-| hold at FF | slack >= 0 | partition +2.2 ps; top -0.7 ps (2 endpoints) | R17, R18 sign-off |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition -35.6 ps (154 endpoints, TNS -1.02 ns); top -6.2 ps (R18), met after the ECO (R19) | R17, R18, R19 sign-off |
+| hold at FF | slack >= 0 | partition +2.2 ps; top -0.7 ps (R18), +4.9 ps after the ECO (R19) | R17, R18, R19 sign-off |
 | flat timing, both levels | slack >= 0 | func SS setup -35.8 ps, func FF hold -7.7 ps (TNS -0.18 ns, inside the partitions), shift SS passes; crossings +71.1 ps into and -8.8 ps out of the partitions at SS | `make flat-timing` on R17 and R18 |
 | clock arrival at port registers | within 30 ps of each bus's mean (5% at ASAP7) | partition 46 ps of port skew, 72 ps of skew in all; top passes | R17, R18 sign-off |
 | sustained rate, 570-bit codebook | >= 50,000 amplitudes per 1,000 cycles | 57,142 | bench `test=workload` |
@@ -53,8 +56,8 @@ it. Runs are listed in `runs/runs.rst`, with the record of this pass in
 | top outline, channels | about 2.3:1, channels at most 12 um | die 531.36 x 227.88 um (2.33:1), channels 9.98 um | R18, `make check-routed` |
 | keep-out | 25 x 25 um, no cells, no M1 to M5 | empty of cells and of M1 to M5 wires | `make check-routed` |
 | routing layers | partition M1 to M6, top M1 to M7 | partition to M6 (M6 1,885 um), top to M7 | R17, R18 |
-| static IR drop | at most 3% per rail (1% a partition, 2% the top) | partition 0.48% (3.4 mV); top not measured yet | R17 |
-| power | -- | partition 29.2 mW in the workload run (SRAMs 13.0 mW) | R17 |
+| static IR drop | at most 3% per rail (1% a partition, 2% the top) | partition 0.48% (3.4 mV); top 2.42% on VSS and 2.25% on VDD, 2.9% in all | R17, R18 |
+| power | -- | whole block 133.8 mW in the workload run; a partition 29.2 mW (SRAMs 13.0 mW) | R17, R18 |
 | output buffer read to output | at most 6 cycles | 5 to 6 over 2,483 reads | `make check-latency` |
 | DRC, routing | no class beyond a stock block's | partition 1 M4 spacing marker at an SRAM pin; top 0 router markers | R17, R18 |
 | coverage | 90% of lines and branches | top 99.5% and 99.0%, partition 100% and 100% | R17, R18 sign-off |
@@ -86,22 +89,24 @@ Closed:
 
 Open (`signoff/pending`):
 
-- Setup at the slow corner misses by 35.6 ps in the partition and 6.2 ps at
-  the top, and hold by 0.7 ps at the top. Flat timing shows 7.7 ps of hold
-  miss inside the partitions at FF that the partition alone meets.
+- Setup at the slow corner misses by 35.6 ps in the partition. The top
+  alone meets setup and hold after its ECO, but flat timing shows 7.7 ps of
+  hold miss inside the partitions at FF that the partition alone meets.
 - The partition's clock tree is 310 ps deep: most registers sit behind
   clock gates, which the tree builder balances only by delay buffers at the
   root, so paths between gated groups have no common clock path
   (`runs/r16_first_clock_tree.rst`).
 - The top's `q_ready` path from the east partition to the distributor
-  (-232 ps after the tree, -6.2 ps after extraction) needs an input flop at
-  the top, which the queue's four-word reserve already allows for.
+  (-232 ps after the tree, -94.8 ps at global route) passes only after
+  extraction and the ECO; it needs an input flop at the top, which the
+  queue's four-word reserve already allows for.
 - The top was placed on partition views from the partition's global route;
   its embedded LEF differs from the routed partition's in the obstructions
   (macros), and it must be rebuilt on the final views.
 - The top's scan chain stitch leaves the scan outputs without port buffers
-  and eight dangling buffers (electrical, structure, flat timing), and 68
-  top pins exceed the 320 ps slew limit at SS.
+  and eight dangling buffers (electrical, structure, flat timing), and 47
+  top pins still exceed the 320 ps slew limit at SS after the ECO (68
+  before it).
 - The rtl check pairs 24 registers of three two-dimensional arrays with the
   wrong RTL bits, because synthesis names them as flat rows; equiv passes.
 - One routing marker in the partition (M4 spacing at the output buffer's
