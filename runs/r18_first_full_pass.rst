@@ -146,3 +146,11 @@ and timing checks on them (not the bench, coverage, mutants, gate
 simulation or the deck) passes slack at every mode and corner, placement,
 grid, parasitics, corners and crossings, and leaves 47 pins over the slew
 limit at SS (worst 371.9 ps, against 68 and 443.8 ps before).
+
+Flat timing on the ECO's netlist and parasitics gives the same figures
+inside the partitions (-35.8 ps of setup at SS, -7.7 ps of hold at FF), but
+the paths out of the partitions into the top now miss setup by 18.6 ps
+(-8.8 ps before), although the top's views pass them: the ECO repaired
+against the views' arcs, which differ from the flat paths by that much.
+The scan shift, four-state, cell and routed floorplan checks pass on the
+ECO's database and netlist.

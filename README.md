@@ -42,7 +42,7 @@ on the database of its ECO stage (R19), which sign-off now reads. Runs are liste
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, slack >= 0 | partition -35.6 ps (154 endpoints, TNS -1.02 ns); top -6.2 ps (R18), met after the ECO (R19) | R17, R18, R19 sign-off |
 | hold at FF | slack >= 0 | partition +2.2 ps; top -0.7 ps (R18), +4.9 ps after the ECO (R19) | R17, R18, R19 sign-off |
-| flat timing, both levels | slack >= 0 | func SS setup -35.8 ps, func FF hold -7.7 ps (TNS -0.18 ns, inside the partitions), shift SS passes; crossings +71.1 ps into and -8.8 ps out of the partitions at SS | `make flat-timing` on R17 and R18 |
+| flat timing, both levels | slack >= 0 | func SS setup -35.8 ps, func FF hold -7.7 ps (TNS -0.18 ns, inside the partitions), shift passes; crossings +70.9 ps into and -18.6 ps out of the partitions at SS | `make flat-timing` on R17 and R19 |
 | clock arrival at port registers | within 30 ps of each bus's mean (5% at ASAP7) | partition 46 ps of port skew, 72 ps of skew in all; top passes | R17, R18 sign-off |
 | sustained rate, 570-bit codebook | >= 50,000 amplitudes per 1,000 cycles | 57,142 | bench `test=workload` |
 | sustained rate, 600-bit uniform | >= 50,000 amplitudes per 1,000 cycles | 54,545 | bench `test=uniform` |
@@ -90,8 +90,10 @@ Closed:
 Open (`signoff/pending`):
 
 - Setup at the slow corner misses by 35.6 ps in the partition. The top
-  alone meets setup and hold after its ECO, but flat timing shows 7.7 ps of
-  hold miss inside the partitions at FF that the partition alone meets.
+  alone meets setup and hold after its ECO, but flat timing shows 18.6 ps
+  of setup miss on paths out of the partitions and 7.7 ps of hold miss
+  inside the partitions at FF, which the views and the partition alone do
+  not show.
 - The partition's clock tree is 310 ps deep: most registers sit behind
   clock gates, which the tree builder balances only by delay buffers at the
   root, so paths between gated groups have no common clock path
