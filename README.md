@@ -24,9 +24,8 @@ pins on the north edge.
 The design is **not signed off**. Both levels have been through the whole
 flow to GDS and through a whole `signoff run` once (runs R17 and R18), and
 the top through an ECO on its routed database that closes its own timing
-(R19). The
-partition's verdict is SIGNOFF FAIL, because its mutant score is below the
-bar, and the top's is open on the items listed below. RTL freeze has not
+(R19). The partition's verdict is SIGNOFF FAIL, because its mutant score
+is below the bar, and the top's is open on the items listed below. RTL freeze has not
 been declared.
 
 ## Targets and results
@@ -35,7 +34,8 @@ The partition's figures come from its layout of commit d04e7f6 (RTL of
 aa682d2) and the `signoff run signoff/pcdm_matcher.toml --record` on it; the
 top's from its layout on 136d5dc (RTL of b83b472) and the same command on
 it (R18), and for its timing and layout checks from a run of those checks
-on the database of its ECO stage (R19), which sign-off now reads. Runs are listed in `runs/runs.rst`, with the record of this pass in
+on the database of its ECO stage (R19), which sign-off now reads. Runs are
+listed in `runs/runs.rst`, with the record of this pass in
 `runs/r18_first_full_pass.rst`.
 
 | target | specification | measured | run |
@@ -56,12 +56,12 @@ on the database of its ECO stage (R19), which sign-off now reads. Runs are liste
 | top outline, channels | about 2.3:1, channels at most 12 um | die 531.36 x 227.88 um (2.33:1), channels 9.98 um | R18, `make check-routed` |
 | keep-out | 25 x 25 um, no cells, no M1 to M5 | empty of cells and of M1 to M5 wires | `make check-routed` |
 | routing layers | partition M1 to M6, top M1 to M7 | partition to M6 (M6 1,885 um), top to M7 | R17, R18 |
-| static IR drop | at most 3% per rail (1% a partition, 2% the top) | partition 0.48% (3.4 mV); top 2.42% on VSS and 2.25% on VDD, 2.9% in all | R17, R18 |
-| power | -- | whole block 133.8 mW in the workload run; a partition 29.2 mW (SRAMs 13.0 mW) | R17, R18 |
+| static IR drop | at most 3% per rail (1% a partition, 2% the top) | partition 0.48% (3.4 mV); top 2.42% on VSS and 2.25% on VDD, 2.9% in all | R17, R19 |
+| power | -- | whole block 133.8 mW in the workload run; a partition 29.2 mW (SRAMs 13.0 mW) | R17, R19 |
 | output buffer read to output | at most 6 cycles | 5 to 6 over 2,483 reads | `make check-latency` |
-| DRC, routing | no class beyond a stock block's | partition 1 M4 spacing marker at an SRAM pin; top 0 router markers | R17, R18 |
+| DRC, routing | no class beyond a stock block's | partition 1 M4 spacing marker at an SRAM pin, deck clean beyond stock classes; top 0 router markers, deck not yet reported | R17, R18, R19 |
 | coverage | 90% of lines and branches | top 99.5% and 99.0%, partition 100% and 100% | R17, R18 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | top passes (CI); partition 80% and 90% | R17 |
+| mutants | 85% of 30, 70% of 20 in control | top passes (CI and R18); partition 80% and 90% | R17, R18 |
 
 The outlines follow from these counts. At the planned 48% the partition
 needs a core of about 22,200 um2 for its 9,575 um2 of cells, which already
