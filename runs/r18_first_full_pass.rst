@@ -154,3 +154,10 @@ the paths out of the partitions into the top now miss setup by 18.6 ps
 against the views' arcs, which differ from the flat paths by that much.
 The scan shift, four-state, cell and routed floorplan checks pass on the
 ECO's database and netlist.
+
+The whole run of R18 ended with its deck on 244 of the top's 1,219
+windows: two M5.W.3 markers (an M5 width at an even multiple of the
+minimum) at 262.43, 225.18 um, where the top's clock port is drawn two
+tracks wide, as the partition's was before its pin became one track wide.
+Its verdict was SIGNOFF FAIL, with every failure in a check that passed
+under a pending row written before the run.
