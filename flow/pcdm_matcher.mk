@@ -1,7 +1,9 @@
 # Matcher partition
 
 export DESIGN_NAME := pcdm_matcher
-export VERILOG_FILES ?= $(wildcard rtl/*.sv)
+# The partition's own sources, as its design file lists them, so that an edit
+# of the top's RTL leaves the partition's synthesis standing
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcdm_matcher.json"))["files"]))')
 export BLACK_BOXES :=
 export SDC_FILE := flow/constraints/pcdm_matcher.sdc
 
@@ -26,11 +28,20 @@ export SCAN_CHAINS := 8
 export PLACE_DENSITY := 0.60
 export NUM_CORES := 8
 
+# Repair margins. R17 read setup 34.7 ps worse after extraction than at
+# global route (-0.9 against -35.6 ps), so the tree and global-route repair
+# aim 30 ps above zero. Hold inside the partition read 9.9 ps worse in flat
+# timing than alone (-7.7 against +2.2 ps). A 20 ps hold margin at the tree
+# took 4,091 buffers and 51% utilization on estimates, so the tree keeps the
+# stock 10 ps and the ECO, on extracted parasitics, repairs to 15 ps.
+export SETUP_MARGIN := 30
+export ECO_HOLD_MARGIN := 15
+
 # Early sign-off checks
 EARLY_INPUT ?= build/pcdm_matcher/3_place.odb
 
 # Routing: the kit's stock global-route adjustment on M2 to M6
 export GRT_ADJUSTMENT := 0.25
 
-# The routed database that sign-off reads
-export FINAL_ODB := build/pcdm_matcher/6_final.odb
+# The routed database that sign-off and the views read, after the ECO
+export FINAL_ODB := build/pcdm_matcher/7_eco.odb

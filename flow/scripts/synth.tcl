@@ -28,6 +28,14 @@ foreach module $::env(BLACK_BOXES) {
   }
 }
 
+# Memories become word-wide registers before generic synthesis, with no
+# widening of their ports, so that a register of a two-dimensional array
+# keeps the RTL's word and bit in its name (slot_count[9][3]) rather than a
+# row of merged words
+yosys proc
+opt_clean
+memory -nowiden
+
 # Generic synthesis, hierarchy kept
 synth -top $top -noabc -extra-map +/choices/kogge-stone.v
 
