@@ -71,7 +71,12 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_2_route.odb $(SDC_FILE) $(FLOW_SCRI
 # routing, fill and extraction, written as a database of its own
 eco: $(RESULTS_DIR)/7_eco.gds
 
-$(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/report.tcl
+# Clock slew is judged at the typical corner, which the ECO's session does
+# not load, so a session of its own lists the clock drivers to upsize first
+$(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/report.tcl \
+  flow/scripts/clock_slew.tcl
+	$(call run_stage,7_clock_slew,VIEW_CORNER=typical CLOCK_SLEW_TARGET=55 SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/clock_slew.tcl)
+	@grep "^Clock slew:" $(LOG_DIR)/7_clock_slew.log
 	$(call run_stage,7_eco,SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/eco.tcl)
 	@grep "^Timing" $(LOG_DIR)/7_eco.log
 
@@ -92,7 +97,7 @@ $(RESULTS_DIR)/7_eco.gds: $(RESULTS_DIR)/7_eco.odb $(BLOCK_GDS) $(RESULTS_DIR)/6
 
 # One session a corner, because a session with several corners loaded gives
 # every view the slow clock-to-output
-$(RESULTS_DIR)/views/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS) flow/scripts/views.tcl
+$(RESULTS_DIR)/views/$(DESIGN_NAME).lef: $(FINAL_ODB) $(SDC_FILE) $(FLOW_SCRIPTS) flow/scripts/views.tcl
 	@mkdir -p $(RESULTS_DIR)/views
 	$(call run_stage,4_views_slow,VIEW_CORNER=slow SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/views.tcl)
 	$(call run_stage,4_views_typical,VIEW_CORNER=typical SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/views.tcl)
@@ -203,8 +208,8 @@ export FLAT_MATCHER_SPEF ?= build/signoff/pcdm_matcher/parasitics/{corner}.spef
 else
 export FLAT_TOP_NETLIST ?= build/pcdm_top/7_eco.v
 export FLAT_TOP_SPEF ?= build/pcdm_top/7_eco.spef
-export FLAT_MATCHER_NETLIST ?= build/pcdm_matcher/6_final.v
-export FLAT_MATCHER_SPEF ?= build/pcdm_matcher/6_final.spef
+export FLAT_MATCHER_NETLIST ?= build/pcdm_matcher/7_eco.v
+export FLAT_MATCHER_SPEF ?= build/pcdm_matcher/7_eco.spef
 endif
 export FLAT_SDC ?= flow/constraints/pcdm_top.sdc
 FLAT_MODES ?= func shift

@@ -41,7 +41,7 @@ EARLY_INPUT ?= build/pcdm_top/1_synth.v
 
 # Routing: the kit's stock global-route adjustment on M2 to M7
 export GRT_ADJUSTMENT := 0.25
-export BLOCK_GDS := build/pcdm_matcher/6_final.gds
+export BLOCK_GDS := build/pcdm_matcher/7_eco.gds
 
 # The routed database that sign-off reads, after the ECO
 export FINAL_ODB := build/pcdm_top/7_eco.odb

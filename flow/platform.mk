@@ -49,6 +49,9 @@ export REPAIR_PASSES ?= 5
 export MAX_UTILIZATION ?= 58
 # A partition's hold reads 4 to 6 ps worse in flat timing than alone
 export HOLD_MARGIN ?= 10
+# The ECO on the routed database repairs with small margins of its own
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
 
 # Routing: signals from M2, the clock from M4
 export MIN_ROUTING_LAYER := M2

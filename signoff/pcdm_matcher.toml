@@ -4,8 +4,8 @@ design = "designs/pcdm_matcher.json"
 
 [files]
 synth = "build/pcdm_matcher/1_synth.v"
-odb = "build/pcdm_matcher/6_final.odb"
-gds = "build/pcdm_matcher/6_final.gds"
+odb = "build/pcdm_matcher/7_eco.odb"
+gds = "build/pcdm_matcher/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -44,7 +44,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "pcdm_matcher"
 lef = "$views/pcdm_matcher.lef"
-gds = "build/pcdm_matcher/6_final.gds"
+gds = "build/pcdm_matcher/7_eco.gds"
 lib = { slow = "$views/pcdm_matcher_slow.lib", typical = "$views/pcdm_matcher_typical.lib", fast = "$views/pcdm_matcher_fast.lib" }
 
 [[inserted]]

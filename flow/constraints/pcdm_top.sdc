@@ -35,6 +35,13 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The flow repairs slew to 300 ps, inside Liberty's 320 ps limit at the slow
+# corner, and on every pin, including the hardened partitions' and SRAMs'
+# inputs, whose views carry no limit of their own
+if {$mode eq "flow"} {
+  set_max_transition 300 [current_design]
+}
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

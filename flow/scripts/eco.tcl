@@ -28,11 +28,43 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Drivers of clock pins over the slew target at the typical corner go up
+# two sizes in their family
+set sizes {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+}
+set file [open $results/clock_slew_drivers.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name slew
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  regexp {^([A-Za-z]+x[0-9a-zA-Z]+)_(.*)$} $master -> size suffix
+  set bigger ""
+  foreach family $sizes {
+    set index [lsearch -exact $family $size]
+    if {$index >= 0} {
+      set bigger [lindex $family [expr {min($index + 2, [llength $family] - 1)}]]
+    }
+  }
+  if {$bigger eq "" || $bigger eq $size} {
+    puts "Clock slew: $name ($master, $slew ps) has no larger size"
+    continue
+  }
+  replace_cell $name ${bigger}_$suffix
+  puts "Clock slew: $name $master -> ${bigger}_$suffix ($slew ps)"
+}
+close $file
+
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5 -max_passes $::env(REPAIR_PASSES)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # New cells and resized ones move; the rest stay where they were routed
 set touched {}

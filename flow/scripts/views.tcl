@@ -1,12 +1,14 @@
 # Partition views for the top: abstract LEF, and Liberty for this session's
-# corner from the routed database and its extracted parasitics
+# corner from the final routed database (after the ECO) and its extracted
+# parasitics
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+set final [file rootname $::env(FINAL_ODB)]
+read_db $final.odb
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $final.spef
 
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
