@@ -17,12 +17,18 @@ step() {
     echo "   FAILED, last lines of build/signoff_all/$name.log:"
     tail -n 5 "build/signoff_all/$name.log"
     failed+=("$name")
+    return 1
   fi
 }
 
-step flow_matcher make gds views LEVEL=pcdm_matcher
-step flow_top make gds eco LEVEL=pcdm_top
-step signoff_matcher signoff run signoff/pcdm_matcher.toml --record
+step flow_matcher make eco views LEVEL=pcdm_matcher
+
+# The partition's sign-off runs beside the top's flow, which reads only the
+# partition's views and GDS
+step signoff_matcher signoff run signoff/pcdm_matcher.toml --record -j 6 &
+matcher_signoff=$!
+step flow_top make eco LEVEL=pcdm_top
+wait $matcher_signoff || failed+=(signoff_matcher)
 step signoff_top signoff run signoff/pcdm_top.toml --record
 step scan_matcher make check-scan LEVEL=pcdm_matcher OWN_STAGE=final
 step scan_top make check-scan LEVEL=pcdm_top OWN_STAGE=final

@@ -143,5 +143,5 @@ set_io_pin_constraint -pin_names $apb -group -order
 set_io_pin_constraint -pin_names $middle -region top:[expr {0.45 * $die_width}]-[expr {0.55 * $die_width}]
 set_io_pin_constraint -pin_names $middle -group -order
 place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list [snap [expr {$die_width / 2}] 0.048] $die_height] \
-  -pin_size {0.048 0.192} -force_to_die_boundary
+  -pin_size {0.024 0.084} -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers $::env(PIN_LAYER) -min_distance 2 -min_distance_in_tracks

@@ -48,18 +48,6 @@ proc join_input {iterm net} {
   $iterm connect $net
 }
 
-# A partition's scan output gets a net of its own, away from the RTL's tie-off
-proc fresh_output {iterm name} {
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    $iterm disconnect
-    drop_unused $old
-  }
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $iterm connect $net
-  return $net
-}
-
 proc flop_output {inst name} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -68,6 +56,28 @@ proc flop_output {inst name} {
     $iterm connect $net
   }
   return $net
+}
+
+# The input pin of the buffer that drives an output port, if any
+proc port_buffer_input {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver getInst] findITerm A]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
 proc west_to_east {insts} {
@@ -150,33 +160,49 @@ dict for {clock indexes} $chain_ports {
     }
     incr stripe
 
-    set net [port_net "scan_in\[$port_index\]"]
+    # The chain ends at the scan output port's buffer where it has one, so the
+    # port keeps it. Where the buffer takes a partition's scan output, the
+    # partitions stay chained as in the RTL and the top's flops follow them.
+    set bterm [$block findBTerm "scan_out\[$port_index\]"]
+    set end_pin [port_buffer_input $bterm]
+    set message "Scan chain $port_index ($clock)"
+    set names {}
+    set net ""
+    if {$end_pin ne ""} {
+      set feed [$end_pin getNet]
+      set source [expr {$feed eq "NULL" ? "" : [net_driver $feed]}]
+      if {$source ne "" && [[[$source getInst] getMaster] getName] eq "pcdm_matcher"} {
+        $end_pin disconnect
+        set net $feed
+        append message ": [llength $partitions] partitions, then"
+        foreach partition $partitions {
+          lappend names "[$partition getName]/scan_in\[$chain\]"
+        }
+      }
+    }
+    if {$net eq ""} {
+      set net [port_net "scan_in\[$port_index\]"]
+    }
+
     set length 0
     foreach inst $elements {
       join_input [$inst findITerm SI] $net
       set net [flop_output $inst "scan_chain${port_index}_$length"]
       incr length
     }
-    set names [lmap inst $elements {$inst getName}]
+    lappend names {*}[lmap inst $elements {$inst getName}]
+    append message " $length flops"
 
-    # At the top the partitions' chains of the same index follow
-    set message "Scan chain $port_index ($clock): $length flops"
-    if {$clock eq "clk" && [llength $partitions]} {
-      foreach partition $partitions {
-        join_input [$partition findITerm "scan_in\[$chain\]"] $net
-        set net [fresh_output [$partition findITerm "scan_out\[$chain\]"] "scan_[$partition getName]_$chain"]
-        lappend names "[$partition getName]/scan_in\[$chain\]"
+    if {$end_pin ne ""} {
+      join_input $end_pin $net
+    } else {
+      set old [$bterm getNet]
+      if {$old ne "NULL"} {
+        $bterm disconnect
+        drop_unused $old
       }
-      append message ", then [llength $partitions] partitions"
+      $bterm connect $net
     }
-
-    set bterm [$block findBTerm "scan_out\[$port_index\]"]
-    set old [$bterm getNet]
-    if {$old ne "NULL"} {
-      $bterm disconnect
-      drop_unused $old
-    }
-    $bterm connect $net
     puts $message
     puts $report "$message: [join $names { }]"
   }
