@@ -138,9 +138,9 @@ own_netlists = $$(for level in $(OWN_LEVELS); do scripts/own_netlist.sh $$level 
 must_fail = mkdir -p $(OWN_DIR); ! $(2) 2>&1 | tee $(OWN_DIR)/$@.out && grep -qF -- $(1) $(OWN_DIR)/$@.out
 
 .PHONY: own-checks check-scan check-scan-fault check-four-state check-four-state-netlist check-four-state-fault \
-  check-latency check-latency-fault check-cells check-cells-fault check-routed check-routed-fault
+  check-reserve check-reserve-fault check-latency check-latency-fault check-cells check-cells-fault check-routed check-routed-fault
 
-own-checks: check-scan check-four-state check-four-state-netlist check-latency check-cells check-routed
+own-checks: check-scan check-four-state check-four-state-netlist check-reserve check-latency check-cells check-routed
 
 check-scan:
 	python3 scripts/scan_shift.py $(own_netlists) --work $(OWN_DIR)/scan_$(LEVEL)_$(OWN_STAGE)
@@ -160,6 +160,14 @@ check-four-state-fault:
 	python3 tests/cases/four_state_fault.py rtl/pcdm_input_queue.sv $(OWN_DIR)/four_state_fault/pcdm_input_queue.sv
 	$(call must_fail,'UNKNOWN q_ready',python3 scripts/four_state.py pcdm_matcher \
 	  --replace rtl/pcdm_input_queue.sv=$(OWN_DIR)/four_state_fault/pcdm_input_queue.sv --work $(OWN_DIR)/four_state_fault)
+
+# The input queue's ring against the four-cycle q_ready loop, and the same
+# bench on a queue whose reserve is one word short
+check-reserve:
+	tests/matcher/run_queue_reserve.sh
+
+check-reserve-fault:
+	$(call must_fail,'QUEUE RESERVE FAIL',RESERVE=3 tests/matcher/run_queue_reserve.sh)
 
 check-latency:
 	python3 scripts/latency.py

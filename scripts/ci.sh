@@ -64,6 +64,8 @@ step signoff_matcher signoff run signoff/pcdm_matcher.toml --only lock,design,co
 step four_state_top make check-four-state LEVEL=pcdm_top
 step four_state_matcher make check-four-state LEVEL=pcdm_matcher
 step four_state_fault make check-four-state-fault
+step reserve make check-reserve
+step reserve_fault make check-reserve-fault
 step latency make check-latency
 step latency_fault make check-latency-fault
 
