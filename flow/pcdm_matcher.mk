@@ -33,9 +33,10 @@ export NUM_CORES := 8
 # aim 30 ps above zero. Hold inside the partition read 9.9 ps worse in flat
 # timing than alone (-7.7 against +2.2 ps). A 20 ps hold margin at the tree
 # took 4,091 buffers and 51% utilization on estimates, so the tree keeps the
-# stock 10 ps and the ECO, on extracted parasitics, repairs to 15 ps.
+# stock 10 ps, and so does the ECO on extracted parasitics (15 ps there
+# asked for 4,632 buffers).
 export SETUP_MARGIN := 30
-export ECO_HOLD_MARGIN := 15
+export ECO_HOLD_MARGIN := 10
 
 # Early sign-off checks
 EARLY_INPUT ?= build/pcdm_matcher/3_place.odb

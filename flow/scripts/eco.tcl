@@ -93,7 +93,35 @@ foreach inst $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+
+# The router can stop on a pin with no access point (DRT-1231) on a net that
+# the ECO did not touch, when a new neighbour blocks the old access. That
+# net loses its wires too and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+  } message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error "detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    set net [$iterm getNet]
+    puts "ECO: rerouting [$net getName], whose pin $pin had no access point"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }

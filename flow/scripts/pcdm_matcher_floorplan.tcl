@@ -57,7 +57,11 @@ set top_row [snap [expr {$core_top - $sram_height}] 0.048]
 place_macro -macro_name $queue -location [list $margin $top_row] -orientation MY
 set bank_x [snap [expr {$core_right - $sram_width}] 0.054]
 place_macro -macro_name [lindex $banks 0] -location [list $bank_x $top_row] -orientation R0
-place_macro -macro_name [lindex $banks 1] -location [list $bank_x [expr {$top_row - $sram_height}]] -orientation R0
+# The lower bank stands 24 M4 tracks below the upper one. Abutted, the upper
+# bank's lowest read-data pin had no legal M4 exit past the lower bank's edge
+# (one spacing marker left in each of two routed runs).
+set bank_gap 1.152
+place_macro -macro_name [lindex $banks 1] -location [list $bank_x [expr {$top_row - $sram_height - $bank_gap}]] -orientation R0
 foreach name [concat $queue $banks] {
   [$block findInst $name] setPlacementStatus FIRM
 }
