@@ -75,7 +75,17 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
+
+# New and resized cells keep a site clear of their neighbours. Abutted, they
+# left routed flops' SI pins with no access point (DRT-1231) in the first
+# partition ECO, which rerouting those nets did not cure.
+set padded {}
+foreach inst $touched {
+  lappend padded [get_cells [$inst getName]]
+}
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -112,8 +122,14 @@ for {set attempt 1} {1} {incr attempt} {
     error "detailed route failed: $message"
   }
   foreach {match pin} $pins {
-    set pin [string map {\\ {}} $pin]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route: no instance $name"
+    }
     set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
     set net [$iterm getNet]
     puts "ECO: rerouting [$net getName], whose pin $pin had no access point"

@@ -58,17 +58,36 @@ proc flop_output {inst name} {
   return $net
 }
 
-# The input pin of the buffer that drives an output port, if any
+# The input pin of the buffer that drives an output port, if any. The port
+# buffers start as the kit's smallest buffer, HB3xp67, and the placer's
+# repair may put more buffers ahead of them.
 proc port_buffer_input {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return ""
   }
   set driver [net_driver $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
     return ""
   }
   return [[$driver getInst] findITerm A]
+}
+
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+# The cell pin that drives a net, looking through buffers
+proc net_source {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
 }
 
 proc net_driver {net} {
@@ -170,7 +189,7 @@ dict for {clock indexes} $chain_ports {
     set net ""
     if {$end_pin ne ""} {
       set feed [$end_pin getNet]
-      set source [expr {$feed eq "NULL" ? "" : [net_driver $feed]}]
+      set source [expr {$feed eq "NULL" ? "" : [net_source $feed]}]
       if {$source ne "" && [[[$source getInst] getMaster] getName] eq "pcdm_matcher"} {
         $end_pin disconnect
         set net $feed
