@@ -41,11 +41,21 @@ R18    pcdm_top      28  32,864    -232.0      -89.58    +8.0      --     --   9
 R18    pcdm_top      28  32,864    -94.8       -30.58    +9.9      0      --   95,237, 82%        b83b472, groute
 R18    pcdm_top      28  32,864    -6.2        -0.022    -0.7      0      0    95,237, 82%        b83b472, final
 R19    pcdm_top      28  32,864    +9.8        0         +4.9      0      0    95,238, 82%        b83b472, ECO
+R20    pcdm_matcher  28  63,934    -28.9       -2.53     -9.1      --     --   10,013, 46%        aa682d2, place
+R20    pcdm_matcher  28  63,934    +15.9       0         +7.4      --     --   10,647, 49%        aa682d2, tree
+R20    pcdm_matcher  28  63,934    +29.1       0         +9.6      0      --   10,680, 49%        aa682d2, groute
+R20    pcdm_matcher  28  63,934    -5.5        -0.006    -3.3      0      1    10,680, 49%        aa682d2, final
+R21    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   --                 aa682d2, place
+R21    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   --                 aa682d2, tree
+R21    pcdm_matcher  28  63,934    +27.7       0         +9.7      0      --   10,707, 49%        aa682d2, groute
+R21    pcdm_matcher  28  63,934    +4.9        0         -5.8      0      0    10,707, 49%        aa682d2, final
+R21    pcdm_matcher  28  63,934    +8.4        0         +7.1      0      0    10,746, 49%        aa682d2, ECO
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
 engine's size), R2 (the engine's stall path), R4 to R11 (control depth at the
 top), R12 and R13 (the engine's placed long paths), R14 and R15 (the top on the
 W = 28 partition), R16 and R17 (the partition's first clock trees), R17 and
-R18 (the first full pass to GDS and sign-off), and the window width. The
+R18 (the first full pass to GDS and sign-off), R20 and R21 (closing the
+partition), and the window width. The
 sign-off runs write their figures to ``signoff.csv``.
