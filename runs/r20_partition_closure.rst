@@ -109,6 +109,6 @@ mutants                  27 of 30 (90%), 20 of 20 in control
 
 The three surviving mutants (the window's need-next compare, the output
 buffer's next write word and the queue's bypass limit) change only cycle
-timing, which the testbench does not judge. The static drop rose from
-0.48% in R17 to 0.78%; the check now reads it against the partition's
-own M6 pins.
+timing, which the testbench does not judge. The static drop is 0.78%
+against 0.48% in R17, still inside the 1% share; the difference has not
+been looked into.
