@@ -20,7 +20,7 @@ run_stage = mkdir -p $(LOG_DIR) $(REPORTS_DIR); $(TIMED) $(2) > $(LOG_DIR)/$(1).
 
 FLOW_SCRIPTS := flow/scripts/load.tcl flow/$(LEVEL).mk flow/platform.mk
 
-.PHONY: synth floorplan global_place place cts grt route finish gds eco views signoff bumps early ci check-floorplan check-floorplan-fault run-tcl clean
+.PHONY: synth floorplan global_place place cts grt route finish gds eco views signoff bumps pictures early ci check-floorplan check-floorplan-fault run-tcl clean
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -249,6 +249,13 @@ flat-timing-fault:
 	  FLAT_MATCHER_SPEF=$(FLAT_DIR)/fault/pcdm_matcher.spef 2>&1 | tee $(FLAT_DIR)/fault/flat.out
 	grep -qF "FLAT FAIL" $(FLAT_DIR)/fault/flat.out
 	grep -qE "PROBLEM net of \S+ is partly annotated" $(FLAT_DIR)/fault/flat.out
+
+# Layout pictures of both routed levels for runs/, wires and macros only
+pictures:
+	klayout -zz -r scripts/layout_picture.py -rd def=build/pcdm_matcher/7_eco.def -rd routed=1 -rd width=480 \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" -rd out=runs/pcdm_matcher_final.png
+	klayout -zz -r scripts/layout_picture.py -rd def=build/pcdm_top/7_eco.def -rd routed=1 -rd width=1280 \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) build/pcdm_matcher/views/pcdm_matcher.lef" -rd out=runs/pcdm_top_final.png
 
 # An OpenROAD script in the level's settings, for debugging
 run-tcl:

@@ -308,10 +308,13 @@ scan_out       out  8      chain outputs
 =============  ===  =====  ===================================================
 
 Queue. A block arrives as ceil(B/64) words, the first with ``q_sob`` and its
-codebook. Bits past B in the last word are zero. The top may write in any
-cycle in which it sees ``q_ready`` high; the partition keeps enough room in
-reserve for the writes still in flight when ``q_ready`` falls. ``q_ready`` also
-falls when the partition cannot track another block.
+codebook. Bits past B in the last word are zero. The top registers
+``q_ready`` once and may write in any cycle in which its registered copy is
+high, so a write can still reach the partition's pins two cycles after
+``q_ready`` falls there. The partition's four-word reserve covers exactly
+these writes, so no further register may be added on the loop without a
+larger reserve. ``q_ready`` also falls when the partition cannot track
+another block.
 
 Codebook load. ``cb_req`` rises when the block at the head of the queue has a
 codebook other than the one held, or none is held. The top answers with 17

@@ -3,7 +3,7 @@
 export DESIGN_NAME := pcdm_matcher
 # The partition's own sources, as its design file lists them, so that an edit
 # of the top's RTL leaves the partition's synthesis standing
-export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcdm_matcher.json"))["files"]))')
+export VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcdm_matcher.json"))["files"]))')
 export BLACK_BOXES :=
 export SDC_FILE := flow/constraints/pcdm_matcher.sdc
 

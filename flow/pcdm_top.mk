@@ -1,7 +1,9 @@
 # Top level, placed on the partition's views
 
 export DESIGN_NAME := pcdm_top
-export VERILOG_FILES ?= $(wildcard rtl/*.sv)
+# Set rather than defaulted, because a parent make of the partition exports
+# the partition's own list
+export VERILOG_FILES := $(wildcard rtl/*.sv)
 export BLACK_BOXES := pcdm_matcher
 export SDC_FILE := flow/constraints/pcdm_top.sdc
 
