@@ -11,6 +11,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set target $::env(CLOCK_SLEW_TARGET)
 set drivers [dict create]
+set pins [open $::env(RESULTS_DIR)/clock_slew_pins.txt w]
 foreach pin [get_pins -hierarchical * -filter "direction==input && is_clock==1"] {
   set slew [get_property $pin slew_max]
   if {$slew <= $target} {
@@ -24,7 +25,9 @@ foreach pin [get_pins -hierarchical * -filter "direction==input && is_clock==1"]
     }
   }
   puts [format "Clock slew %.1f ps at %s" $slew [get_full_name $pin]]
+  puts $pins [format "%s %.1f" [get_full_name $pin] $slew]
 }
+close $pins
 
 set file [open $::env(RESULTS_DIR)/clock_slew_drivers.txt w]
 dict for {inst slew} $drivers {

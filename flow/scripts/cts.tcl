@@ -140,8 +140,11 @@ if {[llength $block_clocks] > 0} {
     set inst [$iterm getInst]
     set name [$inst getName]_clkbuf
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buf] $name]
-    lassign [[$block findBTerm clk] getFirstPinLocation] found x y
-    $buffer setLocation $x [expr {$y - 4000}]
+    # The buffer stands just above the partition's clock pin, so that the
+    # long wire from the port lies ahead of it. At the port it left up to
+    # 194 ps of slew at the partition pins at TT.
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x [expr {$y + 2000}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $port_net
     set net [odb::dbNet_create $block ${name}_out]

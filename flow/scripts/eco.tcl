@@ -29,6 +29,138 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# A register left far from its leaf buffer by the repairs after the tree
+# moves to the nearest leaf below the same clock gate or root, when that
+# leaf is less than half as far. Its own leaf stays as it is.
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+    set inst [$block findInst $form]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "port" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && [string match BUF* $master]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDF* $master]} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers > 0} {
+    dict lappend leaves [clock_root $net] [list $net $driver]
+  }
+}
+set moved_nets {}
+set file [open $results/clock_slew_pins.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line pin slew
+  set inst [find_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set own_driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set own_driver [$other getInst]
+    }
+  }
+  if {$own_driver eq "" || ![string match BUF* [[$own_driver getMaster] getName]]} {
+    continue
+  }
+  set own [distance $inst $own_driver]
+  set best ""
+  set best_distance $own
+  set root [clock_root $net]
+  if {![dict exists $leaves $root]} {
+    continue
+  }
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf leaf_net leaf_driver
+    set d [distance $inst $leaf_driver]
+    if {$leaf_net ne $net && $d < $best_distance} {
+      set best $leaf_net
+      set best_distance $d
+    }
+  }
+  if {$best ne "" && $best_distance < $own / 2.0} {
+    $iterm disconnect
+    $iterm connect $best
+    lappend moved_nets $net $best
+    puts [format "Clock slew: %s (%.1f ps) moves from %s, %.1f um away, to %s, %.1f um away" \
+      [$inst getName] $slew [$net getName] $own [$best getName] $best_distance]
+  }
+}
+close $file
+
+# Output ports that a register drives straight get a buffer. The chain
+# stitch leaves the APB chain's scan output so.
+set port_buffer [[ord::get_db] findMaster [lindex $::env(ABC_DRIVER) 0]]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]] || [string match HB* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]_buffer
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_out]
+  $bterm disconnect
+  $bterm connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  lappend moved_nets $net
+  puts "ECO: port [$bterm getName] gets buffer $name"
+}
+
 # Drivers of clock pins over the slew target at the typical corner go up
 # two sizes in their family
 set sizes {
@@ -59,6 +191,13 @@ foreach line [split [string trim [read $file]] "\n"] {
   puts "Clock slew: $name $master -> ${bigger}_$suffix ($slew ps)"
 }
 close $file
+
+# Port budgets count from the mean clock arrival, which the constraints
+# take when they are read: read them again on the extracted and upsized
+# tree. Read before the parasitics, the top's budgets sat 12.6 ps early
+# against sign-off's and out_ready missed setup by 12.4 ps there.
+read_constraints
+set_propagated_clock [all_clocks]
 
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -94,6 +233,11 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $touched] new or resized cells"
 
 # Nets whose pins changed or moved lose their wires and are routed again
+foreach net [lsort -unique $moved_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
