@@ -50,6 +50,15 @@ R21    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   -
 R21    pcdm_matcher  28  63,934    +27.7       0         +9.7      0      --   10,707, 49%        aa682d2, groute
 R21    pcdm_matcher  28  63,934    +4.9        0         -5.8      0      0    10,707, 49%        aa682d2, final
 R21    pcdm_matcher  28  63,934    +8.4        0         +7.1      0      0    10,746, 49%        aa682d2, ECO
+R22    pcdm_top      28  32,277    -70.6       -4.94     -17.6     --     --   --                 da35483, place
+R22    pcdm_top      28  32,277    -1.4        -0.003    -10.6     --     --   --                 da35483, tree
+R22    pcdm_top      28  32,277    +0.7        0         +9.6      0      --   --                 da35483, groute
+R22    pcdm_top      28  32,277    -18.4       -0.020    -5.5      0      0    --                 da35483, final
+R22    pcdm_top      28  32,277    +0.2        0         +5.1      0      0    95,245, 82%        da35483, ECO
+R23    pcdm_top      28  32,277    -1.4        -0.003    -10.6     --     --   --                 da35483, tree
+R23    pcdm_top      28  32,277    +0.4        0         +9.4      0      --   --                 da35483, groute
+R23    pcdm_top      28  32,277    -12.0       -0.044    -0.2      0      0    --                 da35483, final
+R23    pcdm_top      28  32,277    -2.4        -0.002    +2.0      0      0    95,258, 82%        da35483, ECO
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -57,5 +66,6 @@ engine's size), R2 (the engine's stall path), R4 to R11 (control depth at the
 top), R12 and R13 (the engine's placed long paths), R14 and R15 (the top on the
 W = 28 partition), R16 and R17 (the partition's first clock trees), R17 and
 R18 (the first full pass to GDS and sign-off), R20 and R21 (closing the
-partition), and the window width. The
+partition), R22 and R23 (the top on the signed-off partition), and the
+window width. The
 sign-off runs write their figures to ``signoff.csv``.
