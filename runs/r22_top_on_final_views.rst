@@ -141,3 +141,13 @@ misses at SS run from ``scan_in[0]`` and ``scan_in[2]`` to the first scan
 flops of the west partition, which the func mode times against the scan
 ports' half-cycle budget; in shift they pass by 4.46 ns. The script still
 counts two drivers that reach no load, which have not been traced.
+
+gatesim, in a run of its own on R23, passes all 24 items. The project's own
+checks on R23 pass: scan shift through the nine chains (44,303 flops with
+the partitions'), the four-state run of the netlist, the cell mix and the
+routed floorplan (channels 9.98 um).
+
+The deck, in its own run on R23's GDS, passes on 244 of the die's 1,219
+windows, with 147,786 markers in 19 classes that stock blocks break too
+and none beyond them; R18's two M5.W.3 markers at the clock pin are gone
+with the one-track pin.
