@@ -10,6 +10,8 @@ export SDC_FILE := flow/constraints/pcdm_matcher.sdc
 # Synthesis
 export ABC_PERIOD := 1000
 VT_LIST := L R
+# Memories keep their read registers merged, as in the signed-off netlist
+export SYNTH_MEMORY_ARGS :=
 
 # Floorplan
 export FLOORPLAN_TCL := flow/scripts/pcdm_matcher_floorplan.tcl

@@ -19,6 +19,9 @@ export BLOCK_LATENCY := $(BLOCK_DIR)/pcdm_matcher_latency.txt
 # Synthesis
 export ABC_PERIOD := 1000
 VT_LIST := L R
+# Read registers stay out of the memories, so that the interleaver's token
+# and skid words keep their RTL names
+export SYNTH_MEMORY_ARGS := -nordff
 
 # Floorplan
 export FLOORPLAN_TCL := flow/scripts/pcdm_top_floorplan.tcl
@@ -34,6 +37,11 @@ export SCAN_CHAINS := 8
 # Placement
 export PLACE_DENSITY := 0.60
 export NUM_CORES := 8
+
+# Repair aims above zero: R23 ended its routed stage at -12.0 ps and its ECO
+# at -2.4 ps on out_ready, which the stages had left at +0.4 ps after global
+# route with no margin
+export SETUP_MARGIN := 20
 
 # Repair may fill the strip; the partitions' area counts in the utilization
 export MAX_UTILIZATION := 92

@@ -31,10 +31,13 @@ foreach module $::env(BLACK_BOXES) {
 # Memories become word-wide registers before generic synthesis, with no
 # widening of their ports, so that a register of a two-dimensional array
 # keeps the RTL's word and bit in its name (slot_count[9][3]) rather than a
-# row of merged words
+# row of merged words. A level may add arguments: the top keeps its read
+# registers out of the memories (-nordff), since merged into a read port the
+# interleaver's token and skid words lost their names and the rtl check could
+# not match 17 of its registers.
 yosys proc
 opt_clean
-memory -nowiden
+memory -nowiden {*}$::env(SYNTH_MEMORY_ARGS)
 
 # Generic synthesis, hierarchy kept
 synth -top $top -noabc -extra-map +/choices/kogge-stone.v
