@@ -19,6 +19,74 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 remove_fillers
 set block [ord::get_db_block]
+
+# Port budgets follow the extracted tree
+read_constraints
+set_propagated_clock [all_clocks]
+
+# A hold buffer on a path that misses setup comes out while the hold slack
+# through it stays at the ECO's hold margin once its fast delay is gone, one
+# buffer at a time, the worst setup first. Hold repair at the tree put two
+# on the stem of R24's out_ready cone while setup still had 20 ps to spare;
+# after routing they cost 46 ps of a path that missed by 8.4 ps, with
+# 21.8 ps of hold slack behind them. This runs on the extracted parasitics
+# and ahead of incremental global routing, which starts from the edited
+# netlist: with it running, the repairs' parasitic update stopped on the
+# routes of nets that had just changed (GRT-0703).
+proc fast_delay {inst} {
+  set delay 0
+  foreach edge {rise fall} {
+    set in [get_property [get_pins $inst/A] arrival_min_$edge]
+    set out [get_property [get_pins $inst/Y] arrival_min_$edge]
+    set delay [expr {max($delay, $out - $in)}]
+  }
+  return $delay
+}
+# Setup is read in the functional mode, hold with the test controls free, as
+# the repairs below do.
+set removed_buffers 0
+set removal_nets {}
+while {1} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set failing [dict create]
+  foreach cell [get_cells -quiet hold*] {
+    set name [get_full_name $cell]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set setup [get_property [get_pins $name/Y] slack_max]
+    if {$setup < $::env(ECO_SETUP_MARGIN)} {
+      dict set failing $name $setup
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set worst ""
+  set worst_setup $::env(ECO_SETUP_MARGIN)
+  dict for {name setup} $failing {
+    set hold [get_property [get_pins $name/Y] slack_min]
+    if {$setup < $worst_setup && $hold - [fast_delay $name] >= $::env(ECO_HOLD_MARGIN)} {
+      set worst $name
+      set worst_setup $setup
+    }
+  }
+  if {$worst eq ""} {
+    break
+  }
+  set inst [$block findInst $worst]
+  set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+  set hold [get_property [get_pins $worst/Y] slack_min]
+  remove_buffers $worst
+  if {[$block findInst $worst] ne "NULL"} {
+    error "hold buffer $worst was not removed"
+  }
+  # The net that is left reaches the buffer's loads and is routed again;
+  # names are looked up at the end, since later repairs may merge nets too
+  lappend removal_nets {*}$nets
+  incr removed_buffers
+  puts [format "ECO: hold buffer %s removed (setup %.1f ps, hold %.1f ps)" $worst $worst_setup $hold]
+}
+puts "ECO: $removed_buffers hold buffers removed"
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -200,6 +268,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 repair_design
+
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -233,6 +302,12 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $touched] new or resized cells"
 
 # Nets whose pins changed or moved lose their wires and are routed again
+foreach name [lsort -unique $removal_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend moved_nets $net
+  }
+}
 foreach net [lsort -unique $moved_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
