@@ -39,6 +39,8 @@ export NUM_CORES := 8
 # asked for 4,632 buffers).
 export SETUP_MARGIN := 30
 export ECO_HOLD_MARGIN := 10
+# No port register moves in the ECO (R21's port skew is 41.5 ps)
+export PORT_SKEW_PORTS :=
 
 # Early sign-off checks
 EARLY_INPUT ?= build/pcdm_matcher/3_place.odb

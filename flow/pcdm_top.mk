@@ -42,6 +42,17 @@ export NUM_CORES := 8
 # at -2.4 ps on out_ready, which the stages had left at +0.4 ps after global
 # route with no margin
 export SETUP_MARGIN := 20
+# The ECO on extracted parasitics aims higher at both. Flat timing of R25
+# (R21 in every slot) read out_ready 21.4 ps worse than the top (-14.3
+# against +7.1 ps), because the mean clock arrival that the port budgets
+# count from takes in the partitions' registers there (468.5 against about
+# 447 ps), and top-to-partition hold 8.6 ps worse (-3.3 against +5.3 ps).
+export ECO_SETUP_MARGIN := 25
+export ECO_HOLD_MARGIN := 10
+# The core buses whose port registers the ECO keeps near their mean clock
+# arrival (the APB bus is timed on pclk, and scan and test ports are not
+# buses)
+export PORT_SKEW_PORTS := in_data* in_valid in_ready out_ready out_data* out_valid
 
 # Repair may fill the strip; the partitions' area counts in the utilization
 export MAX_UTILIZATION := 92

@@ -52,6 +52,12 @@ export HOLD_MARGIN ?= 10
 # The ECO on the routed database repairs with small margins of its own
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
+# The ECO moves a port register whose clock arrives further than this from
+# the port registers' mean, in ps, when a level lists its bus ports. The
+# ECO reads the late registers further off the mean than sign-off does
+# (76.4 ps on R26 where sign-off read 67.4 on R25, which has the same tree),
+# and at 35 ps it moved 40 of 338 registers, most to gain a picosecond.
+export PORT_SKEW_TARGET ?= 45
 
 # Routing: signals from M2, the clock from M4
 export MIN_ROUTING_LAYER := M2

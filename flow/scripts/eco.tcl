@@ -87,19 +87,8 @@ while {1} {
 }
 puts "ECO: $removed_buffers hold buffers removed"
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-global_route -start_incremental
-
-# A register left far from its leaf buffer by the repairs after the tree
-# moves to the nearest leaf below the same clock gate or root, when that
-# leaf is less than half as far. Its own leaf stays as it is.
+# Clock leaves: each buffer-driven clock net with registers, by the root or
+# clock gate above it
 proc find_inst {name} {
   set block [ord::get_db_block]
   foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
@@ -151,6 +140,119 @@ foreach net [$block getNets] {
     dict lappend leaves [clock_root $net] [list $net $driver]
   }
 }
+
+# Port registers of the core buses whose clock arrives more than
+# PORT_SKEW_TARGET from their mean at the slow corner go to another leaf
+# below the same root whose arrival puts them inside it: the nearest within
+# 50 um, with at most four registers added to a leaf. R25's sign-off found
+# 14 of 345 port registers up to 67.4 ps from the mean against its 50 ps
+# bar, the interleaver's skid and output control registers on four leaves
+# about 75 ps later than the rest. The moves are chosen here, on the
+# extracted parasitics, and made once incremental routing has started.
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+set port_moves {}
+if {[llength $::env(PORT_SKEW_PORTS)] > 0} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set port_registers [dict create]
+  foreach pattern $::env(PORT_SKEW_PORTS) {
+    foreach port [get_ports $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set side endpoint
+      } else {
+        set paths [find_timing_paths -to $port -group_path_count 100000 -endpoint_path_count 1]
+        set side startpoint
+      }
+      foreach path $paths {
+        set pin [get_property $path $side]
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+          continue
+        }
+        if {[string match SDF* [get_property $cell ref_name]]} {
+          dict set port_registers [get_full_name $cell] 0
+        }
+      }
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  # Arrivals are read once every path is in hand: a timing update while
+  # paths were still being read stopped the timer (an assertion in its
+  # path properties)
+  dict for {name zero} $port_registers {
+    dict set port_registers $name [pin_arrival $name/CLK]
+  }
+  set count [dict size $port_registers]
+  if {$count == 0} {
+    error "no port registers found for PORT_SKEW_PORTS"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / $count}]
+  puts [format "Port skew: %d port registers, mean clock arrival %.1f ps" $count $mean]
+  set added [dict create]
+  dict for {name arrival} $port_registers {
+    if {abs($arrival - $mean) <= $::env(PORT_SKEW_TARGET)} {
+      continue
+    }
+    set inst [find_inst $name]
+    set net [[$inst findITerm CLK] getNet]
+    set own_driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set own_driver [$iterm getInst]
+      }
+    }
+    set root [clock_root $net]
+    if {$own_driver eq "" || ![string match BUF* [[$own_driver getMaster] getName]] || ![dict exists $leaves $root]} {
+      puts [format "Port skew: %s (%+.1f ps) has no leaf to move to" $name [expr {$arrival - $mean}]]
+      continue
+    }
+    set wire [expr {$arrival - [pin_arrival [$own_driver getName]/Y]}]
+    # Of the leaves that bring it inside, the one that moves its clock least,
+    # since every picosecond of the move is taken from the hold or setup of
+    # its own paths (R27's first choice, the nearest, moved the 13 late
+    # registers by about 70 ps and left the route with 92 markers)
+    set best ""
+    set best_shift 1e9
+    foreach leaf [dict get $leaves $root] {
+      lassign $leaf leaf_net leaf_driver
+      set estimate [expr {[pin_arrival [$leaf_driver getName]/Y] + $wire}]
+      set d [distance $inst $leaf_driver]
+      set used [expr {[dict exists $added [$leaf_net getName]] ? [dict get $added [$leaf_net getName]] : 0}]
+      set shift [expr {abs($estimate - $arrival)}]
+      if {$leaf_net ne $net && abs($estimate - $mean) < $::env(PORT_SKEW_TARGET) && $d <= 50.0 && $used < 4 \
+        && $shift < $best_shift} {
+        set best $leaf
+        set best_shift $shift
+        set best_distance $d
+        set best_estimate $estimate
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Port skew: %s (%+.1f ps) has no leaf within 50 um" $name [expr {$arrival - $mean}]]
+      continue
+    }
+    set leaf_net [lindex $best 0]
+    dict incr added [$leaf_net getName]
+    lappend port_moves [list $inst $leaf_net]
+    puts [format "Port skew: %s (%+.1f ps) moves from %s to %s, %.1f um away (%+.1f ps estimated)" \
+      $name [expr {$arrival - $mean}] [$net getName] [$leaf_net getName] $best_distance [expr {$best_estimate - $mean}]]
+  }
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+
+# A register left far from its leaf buffer by the repairs after the tree
+# moves to the nearest leaf below the same clock gate or root, when that
+# leaf is less than half as far. Its own leaf stays as it is.
 set moved_nets {}
 set file [open $results/clock_slew_pins.txt]
 foreach line [split [string trim [read $file]] "\n"] {
@@ -197,6 +299,16 @@ foreach line [split [string trim [read $file]] "\n"] {
   }
 }
 close $file
+
+# The port registers' moves chosen above
+foreach move $port_moves {
+  lassign $move inst leaf_net
+  set iterm [$inst findITerm CLK]
+  lappend moved_nets [$iterm getNet] $leaf_net
+  $iterm disconnect
+  $iterm connect $leaf_net
+}
+puts "Port skew: [llength $port_moves] registers moved"
 
 # Output ports that a register drives straight get a buffer. The chain
 # stitch leaves the APB chain's scan output so.
@@ -334,7 +446,38 @@ for {set attempt 1} {1} {incr attempt} {
   set log [utl::redirectStringEnd]
   puts -nonewline $log
   if {!$failed} {
-    break
+    # The router can also settle with shorts left between a net that the
+    # ECO routed and an old one beside it (R27: 92 on M2, unchanged over
+    # its last 40 iterations). Both nets lose their wires and the route
+    # starts again.
+    set file [open $::env(REPORTS_DIR)/7_eco_drc.rpt]
+    set report [read $file]
+    close $file
+    set violations [regexp -all {violation type:} $report]
+    if {$violations == 0} {
+      break
+    }
+    if {$attempt >= 3} {
+      error "detailed route left $violations violations"
+    }
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    set nets [lsort -unique $nets]
+    puts "ECO: $violations routing violations left; [llength $nets] nets lose their wires"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    continue
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {$attempt >= 3 || [llength $pins] == 0} {
