@@ -49,10 +49,12 @@ export SETUP_MARGIN := 20
 # 447 ps), and top-to-partition hold 8.6 ps worse (-3.3 against +5.3 ps).
 export ECO_SETUP_MARGIN := 25
 export ECO_HOLD_MARGIN := 10
-# The core buses whose port registers the ECO keeps near their mean clock
-# arrival (the APB bus is timed on pclk, and scan and test ports are not
-# buses)
-export PORT_SKEW_PORTS := in_data* in_valid in_ready out_ready out_data* out_valid
+# The core ports whose registers the ECO keeps near their mean clock
+# arrival: the framer and FEC buses, and the eight core scan chains, whose
+# last flops sign-off counts as port registers too (R27: the end of chain 5,
+# 60.6 ps from the mean). The APB bus and its chain are timed on pclk.
+export PORT_SKEW_PORTS := in_data* in_valid in_ready out_ready out_data* out_valid \
+  $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)] scan_out[$(chain)])
 
 # Repair may fill the strip; the partitions' area counts in the utilization
 export MAX_UTILIZATION := 92
