@@ -59,6 +59,15 @@ R23    pcdm_top      28  32,277    -1.4        -0.003    -10.6     --     --   -
 R23    pcdm_top      28  32,277    +0.4        0         +9.4      0      --   --                 da35483, groute
 R23    pcdm_top      28  32,277    -12.0       -0.044    -0.2      0      0    --                 da35483, final
 R23    pcdm_top      28  32,277    -2.4        -0.002    +2.0      0      0    95,258, 82%        da35483, ECO
+R24    pcdm_top      28  32,277    -178.3      -33.14    -17.2     --     --   95,005, 81%        da35483, place
+R24    pcdm_top      28  32,277    +20.4       0         +6.5      --     --   95,210, 82%        da35483, tree
+R24    pcdm_top      28  32,277    -34.2       -1.78     +10.0     0      --   95,242, 82%        da35483, groute
+R24    pcdm_top      28  32,277    -40.5       -1.66     -6.1      0      0    95,242, 82%        da35483, final
+R24    pcdm_top      28  32,277    -8.4        -0.016    +5.3      0      0    95,246, 82%        da35483, ECO
+R25    pcdm_top      28  32,277    +7.1        0         +5.3      0      0    95,245, 82%        da35483, ECO
+R26    pcdm_top      28  32,277    +22.1       0         +9.2      0      0    95,253, 82%        da35483, ECO
+R27    pcdm_top      28  32,277    +26.9       0         +6.4      0      0    95,255, 82%        da35483, ECO
+R28    pcdm_top      28  32,277    +24.7       0         +6.3      0      0    95,255, 82%        da35483, ECO
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -66,6 +75,7 @@ engine's size), R2 (the engine's stall path), R4 to R11 (control depth at the
 top), R12 and R13 (the engine's placed long paths), R14 and R15 (the top on the
 W = 28 partition), R16 and R17 (the partition's first clock trees), R17 and
 R18 (the first full pass to GDS and sign-off), R20 and R21 (closing the
-partition), R22 and R23 (the top on the signed-off partition), and the
-window width. The
+partition), R22 and R23 (the top on the signed-off partition), R24 to R28
+(the top's synthesis names, the partition's input slew budget, and the
+ECO's hold buffers, margins and port registers), and the window width. The
 sign-off runs write their figures to ``signoff.csv``.

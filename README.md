@@ -10,10 +10,10 @@ SRAMs of 128x64 and none of the withdrawn 256x64 macro.
 
 <img src="runs/pcdm_top_final.png" alt="Routed top level" width="640">
 
-The routed top (run R22; R23 differs only in its clock tree and ECO): the
-strip of top logic along the north edge with the codebook store's two SRAMs
-in its west third and the 25 x 25 um keep-out in the north-east corner, the
-four partitions below it under the M8 and M9 power mesh.
+The routed top (run R28): the strip of top logic along the north edge
+with the codebook store's two SRAMs in its west third and the 25 x 25 um
+keep-out in the north-east corner, the four partitions below it under the
+M8 and M9 power mesh.
 
 <img src="runs/pcdm_matcher_final.png" alt="Routed matcher partition" width="240">
 
@@ -21,51 +21,48 @@ The routed partition (run R21), wires only: queue SRAM in the north-west
 corner, the two output buffer banks in the north-east corner, all signal
 pins on the north edge.
 
-The partition is **signed off**: a whole `signoff run` of its layout R21
-ends with SIGNOFF PASS. The top is **not signed off**. Its layout R23, on
-the signed-off partition, passes every check that was run on it but setup
-slack, which misses by 2.1 ps at one endpoint, and the rtl check failed on
-R22's run of the same synthesized netlist. RTL freeze is declared at
-commit da35483.
+Both levels are **signed off**: a whole `signoff run` of the partition's
+layout R21 and one of the top's layout R28, on R21's views, each end with
+SIGNOFF PASS. The project's own flat timing across the hierarchy still
+misses hold by 2.7 ps on two paths into a partition, and the layouts signed
+off were built in steps rather than by one `make` at the final commit
+(both under Open below). RTL freeze is declared at commit da35483.
 
 ## Targets and results
 
 The partition's figures come from its layout R21 (RTL of aa682d2, flow of
 commit 9137caf) and the whole `signoff run signoff/pcdm_matcher.toml
---record` on it. The top's come from its layout R23 (RTL of da35483, flow
-of commit 318fb40) and three runs of `signoff run signoff/pcdm_top.toml
---only`: the deck alone, gatesim alone, and every other check but those of
-the RTL and the bench. Those (bench, coverage, mutants) pass on the same
-RTL in CI, and rtl comes from R22's run of the same synthesized netlist,
-which the machine's memory stopped after 23 checks. Runs are listed in `runs/runs.rst`, with their
-records in `runs/r20_partition_closure.rst` and
-`runs/r22_top_on_final_views.rst`.
+--record` on it. The top's come from its layout R28 (RTL of da35483, flow
+of commit 6bb0244, on R21's views) and the whole `signoff run
+signoff/pcdm_top.toml --record` on it. Runs are listed in
+`runs/runs.rst`, with their records in `runs/r20_partition_closure.rst`,
+`runs/r22_top_on_final_views.rst` and `runs/r24_top_closure.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +8.4 ps; top -2.1 ps at one endpoint (`out_ready` into the interleaver) | R21, R23 sign-off |
-| hold at FF | slack >= 0 | partition +6.2 ps; top +2.0 ps | R21, R23 sign-off |
-| flat timing, both levels | slack >= 0 | func FF hold +2.0 ps; func SS setup -34.5 ps on two scan-input paths into the west partition, +27.3 ps out of the partitions; shift passes | `make flat-timing` on R21 and R23 |
-| clock arrival at port registers | within 30 ps of each bus's mean (5% at ASAP7) | partition 41.5 ps of port skew, top 47.7 ps, both within the check's bar | R21, R23 sign-off |
-| clock slew at TT | at most 60 ps | partition 48.7 ps, top 56.1 ps | R21, R23 sign-off |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +8.4 ps; top +24.6 ps | R21, R28 sign-off |
+| hold at FF | slack >= 0 | partition +6.2 ps; top +6.3 ps | R21, R28 sign-off |
+| flat timing, both levels | slack >= 0 | func SS setup +3.1 ps; FF hold -2.7 ps in func and shift on two paths from the distributor into the west partition, which the top reads at +10.3 ps | `make flat-timing` on R21 and R28 |
+| clock arrival at port registers | within 30 ps of each bus's mean (5% at ASAP7) | partition 41.5 ps of port skew, top 44.0 ps, both within the check's 50 ps | R21, R28 sign-off |
+| clock slew at TT | at most 60 ps | partition 48.7 ps, top 51.7 ps | R21, R28 sign-off |
 | sustained rate, 570-bit codebook | >= 50,000 amplitudes per 1,000 cycles | 57,142 | bench `test=workload` |
 | sustained rate, 600-bit uniform | >= 50,000 amplitudes per 1,000 cycles | 54,545 | bench `test=uniform` |
 | cells, partition | about 24,000 (locked bar 72,000 synthesized) | 63,931 synthesized, 70,733 placed | R21 |
-| cells, top | about 12,000 (locked bar 36,000 synthesized) | 32,342 synthesized, 35,220 placed | R23 |
-| cells, whole block | about 108,000 | 288,066 synthesized (4 x 63,931 + 32,342) | R21, R23 |
+| cells, top | about 12,000 (locked bar 36,000 synthesized) | 32,271 synthesized, 35,419 placed | R28 |
+| cells, whole block | about 108,000 | 287,995 synthesized (4 x 63,931 + 32,271) | R21, R28 |
 | SRAMs | 14, no 256x64 | 14 fakeram7_128x64 (3 a partition, 2 at the top), no 256x64 | `make check-cells` |
 | window width | 24 to 36 bits, by the rate rule | 28 | `runs/window_width.rst` |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `make check-cells` |
 | partition utilization, aspect | 48%, about 1:1.5 | 49.3%, die 123.12 x 182.52 um (1:1.48) | R21 |
-| top outline, channels | about 2.3:1, channels at most 12 um | die 524.88 x 225.18 um (2.33:1) | R23, `make check-routed` |
+| top outline, channels | about 2.3:1, channels at most 12 um | die 524.88 x 225.18 um (2.33:1), channels 9.98 um | R28, `make check-routed` |
 | keep-out | 25 x 25 um, no cells, no M1 to M5 | empty of cells and of M1 to M5 wires | `make check-routed` |
-| routing layers | partition M1 to M6, top M1 to M7 | partition to M6, top to M7 | R21, R23 |
-| static IR drop | at most 3% per rail (1% a partition, 2% the top) | partition 0.78% (5.5 mV), top 1.64% (11.5 mV), 2.42% in all | R21, R23 sign-off |
-| power | -- | whole block 133.7 mW in the workload run; a partition 29.1 mW (SRAMs 13.0 mW) | R21, R23 sign-off |
+| routing layers | partition M1 to M6, top M1 to M7 | partition to M6, top to M7 | R21, R28 |
+| static IR drop | at most 3% per rail (1% a partition, 2% the top) | partition 0.78% (5.5 mV), top 1.64% (11.5 mV), 2.42% in all | R21, R28 sign-off |
+| power | -- | whole block 133.6 mW in the workload run; a partition 29.1 mW (SRAMs 13.0 mW) | R21, R28 sign-off |
 | output buffer read to output | at most 6 cycles | 5 to 6 over 2,483 reads | `make check-latency` |
-| DRC, routing | no class beyond a stock block's | partition: no router marker, deck clean beyond the stock classes (50 of 247 windows); top: no router marker, deck clean beyond the stock classes (244 of 1,219 windows; R18's two M5.W.3 markers at the clock pin are gone) | R21, R23 sign-off |
-| coverage | 90% of lines and branches | top 99.5% and 99.0%, partition 100% and 100% | R21 sign-off, CI |
-| mutants | 26 of 30, 14 of 20 in control | partition 27 and 20; top 29 and 18 | R21 sign-off, CI |
+| DRC, routing | no class beyond a stock block's | partition: no router marker, deck clean beyond the stock classes (50 of 247 windows); top: no router marker, deck clean beyond the stock classes (244 of 1,219 windows, 148,148 markers in 19 stock classes) | R21, R28 sign-off |
+| coverage | 90% of lines and branches | top 99.5% and 99.0%, partition 100% and 100% | R21, R28 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 and 20; top 29 and 18 | R21, R28 sign-off |
 
 The outlines follow from these counts. At the planned 48% the partition
 needs a core of about 22,200 um2 for its 9,586 um2 of cells, which already
@@ -86,6 +83,10 @@ Closed:
 - RTL freeze at commit da35483. A later RTL change needs a reason from a
   report, a review or a failing test, and its commit names it.
 - The matcher partition, signed off (R21).
+- The top level, signed off (R28); its scan shift, four-state, cell and
+  routed-floorplan checks pass.
+- `make signoff` run once as one command, on commit 881d41d, with its
+  result on record.
 - The flow for both levels from synthesis to GDS, with scan chains, clock
   trees, routing, fill, extraction, an ECO stage on the routed database, and
   the partition's views for the top (`flow/`).
@@ -95,21 +96,24 @@ Closed:
   against the q_ready loop, the cell mix, the floorplan and routed-floorplan
   check, and flat timing.
 
-Open (`signoff/pending`):
+Open (`signoff/pending` and below):
 
-- The top misses setup by 2.1 ps at one endpoint, from `out_ready` into the
-  interleaver's output register (R23). A second ECO round has not been run.
-- The rtl check of the top (R22's run, same synthesized netlist as R23)
-  finds 17 interleaver registers, among them `token_data` and `skid_write`,
-  without names, because synthesis maps memories to registers before its
-  generic pass and these lose their names there; 1,035 registers differ
-  through them. equiv passes. Keeping the output registers out of the
-  memory mapping (`memory -nowiden -nordff`) restores the `token_data` names
-  in a trial synthesis; it has not been taken through the flow.
-- Flat timing misses setup in func by 34.5 ps on the paths from `scan_in[0]`
-  and `scan_in[2]` to the west partition's first scan flops, which the func
-  mode times against the scan ports' half-cycle budget. They pass in shift.
-  Two drivers that reach no load have not been traced.
+- Flat timing of R28 with R21 in every slot misses hold by 2.7 ps at FF
+  in func and in shift on two paths from the distributor's lane 0 output
+  register into the west partition's `q_data_in` flops, which the top
+  reads at +10.3 ps through the partition's fast view. The 13 ps between them have not been
+  traced; the view is written with no slew on the partition's clock pin,
+  which is a likely part. Setup passes in both modes. Two drivers that
+  reach no load have not been traced.
+- The layouts signed off are not what one `make` at the final commit
+  rebuilds. `make signoff` ran once as one command, from a clean clone of
+  commit 881d41d (record in `runs/r24_top_closure.rst`): its partition
+  passes sign-off but is not R21, because the ECO script had gained steps
+  for the top since R21's commit 9137caf, and its top fails sign-off (rtl on
+  a stale pending row, one partition input at 151.9 ps against 150 ps,
+  setup -18.0 ps on `out_ready`). R28 is R24's routed database with the ECO
+  of commit 6bb0244, built in steps; the ECO of that commit has not been run
+  on the partition, and `make signoff` has not been run on it.
 - The three partition mutants that survive (the window's need-next compare,
   the output buffer's next write word, the queue's bypass limit) change only
   cycle timing, which the testbench does not judge; one control mutant (the
@@ -131,12 +135,10 @@ Open (`signoff/pending`):
   loop; any further register on it needs a larger reserve.
 - The partition's static drop is 0.78% against R17's 0.48% on a similar
   layout; the difference has not been looked into.
-- The partition's ECO ran on the ECO script of commit 9137caf; the later
-  steps of the script (reading the constraints again, moving far clock
-  sinks, buffering bare output ports) were added for the top and have not
-  been run on the partition.
-- `make signoff` (`scripts/signoff_all.sh`) has not been run as one
-  command; the figures above come from the same steps run one by one.
+- The port-skew step of the ECO estimates a moved register's new arrival
+  from its old wire; on R27 the moved registers landed at +52 ps of the
+  ECO's mean where it estimated +29 to +37 ps. Sign-off passed R28's port
+  skew, but the estimate is loose.
 
 ## Using the repository
 
@@ -169,8 +171,10 @@ The flow, one stage a script with a checkpoint each, under `build/LEVEL/`
 
 `make signoff` runs all of it from a clean checkout and then `signoff run`
 on both levels and the own checks (`scripts/signoff_all.sh`), with the
-partition's sign-off beside the top's flow. It has not been run as one
-command yet; the figures above come from the same steps run one by one.
+partition's sign-off beside the top's flow. It ran once, on commit
+881d41d, in 3 h 45 min on this machine (record in
+`runs/r24_top_closure.rst`); the figures above come from later steps run
+one by one.
 
 | folder | contents |
 |---|---|
