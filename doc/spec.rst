@@ -144,29 +144,45 @@ the block. Reads are therefore aligned pairs (``ob_rd``, 64 amplitudes, 44
 for a block's last pair), and the amplitudes past the beat wait in a residue
 of up to 63. Each issue makes one beat. When a block's last pair
 cannot fill the beat, pair 0 of the next block is read from the next
-partition in the same cycle. The beats go through a six-beat skid buffer in
-front of ``out_data``, and the issue logic keeps at most seven beats in
+partition in the same cycle. The beats go through a six-beat skid buffer
+into two output entries, and the issue logic keeps at most eight beats in
 flight.
 
 The residue amplitudes of a read leave with the next beat, so a read that
 leaves a residue must be followed by another read in the next cycle. The
 residue keeps its size from pair to pair and grows by 44 (mod 64) at each
 block, so it is empty again only after 16 blocks (4800 amplitudes, 75
-beats). We therefore read in runs. A read that leaves a residue is made only
-in a run, and a run starts only when every partition holds at least four
-finished blocks, which covers the current block and the 15 after it. Once
-started, a run never waits for a block. For example, after a reset the
-first block's pairs 0 to 3 leave at once, but its last pair and everything
-after it wait until blocks 1 to 15 are finished.
+beats). A read that leaves a residue therefore commits the interleaver to
+every read up to that point, and no shorter look-ahead is enough. We read
+in runs. A read that leaves a residue is made only in a run, and a run
+starts only when every partition holds at least four finished blocks, which
+covers the current block and the 15 after it. Once started, a run never
+waits for a block. For example, after a reset the first block's pairs 0 to
+3 leave at once, but its last pair and everything after it wait until
+blocks 1 to 15 are finished.
 
-The stream has no gaps, so when the input stops the last beat cannot be
-completed. If no block has finished for 63 cycles, the interleaver sends
-what the partitions hold without waiting for the run to fill, and the tail
-of the last block then waits in the residue for the next block. Only then
-can a read wait longer than the latency limit. When ``CTRL.EN`` is clear
-and neither the distributor nor the partition due next holds a block for 15
-cycles, the beat with the tail is sent with zero fill. The next block after
-the stop then starts at amplitude 0 of a new beat, as after a core reset.
+While ``CTRL.EN`` is set there is no other way to start a run. When blocks
+arrive further apart, or the input stops, the blocks that do not yet make
+a run wait unread in the partitions' output buffers, and no amplitude that
+has been read waits in the residue. Up to 15 blocks and the last pair of
+the 16th can be held this way, and they leave when the input brings the
+rest of the run or when ``CTRL.EN`` is cleared.
+
+When ``CTRL.EN`` is clear, the distributor is idle and every block that it
+started has finished (a count of blocks started less blocks finished is
+zero) for 16 cycles, the interleaver drains. It sends the blocks held as
+one run, and a beat that still holds the tail of the last block is sent in
+the next cycle with zero fill. The drain goes on until the residue is
+empty, even if ``CTRL.EN`` is set again in between, so the tail never waits
+for a block. The next block after the drain starts at amplitude 0 of a new
+beat, as after a core reset.
+
+``out_ready`` drives one flop, the select of the output entry on the port,
+which turns to the other entry when a beat is taken. The entry taken is
+seen one cycle later from the select's change, so the entries, the skid
+buffer and the credits all work from flops. A taken entry is free one cycle
+after the take, and the eighth credit covers that cycle of the ready loop,
+so the stream still moves one beat a cycle.
 
 Matcher partition
 -----------------
@@ -448,7 +464,8 @@ edge  step
 
 An amplitude of the pair that does not fit the current beat waits in the
 residue and leaves one beat later, because reads that leave a residue are
-issued back to back (see Output interleaver). So the latency from the SRAM read edge is
+issued back to back in a run, and the tail of a drain leaves in the cycle
+after its read (see Output interleaver). So the latency from the SRAM read edge is
 3 cycles for the first amplitude of a pair and 4 for one held in the
 residue, and counted from the request flop it is 5 and 6. The residue case
 uses the whole limit. A register added anywhere between the request flop and
