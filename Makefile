@@ -177,7 +177,7 @@ check-latency-fault:
 	python3 tests/cases/latency_fault.py rtl/pcdm_top.sv $(OWN_DIR)/latency_fault/pcdm_top.sv
 	$(call must_fail,'reads above the limit',python3 scripts/latency.py --replace rtl/pcdm_top.sv=$(OWN_DIR)/latency_fault/pcdm_top.sv \
 	  --work $(OWN_DIR)/latency_fault)
-	grep -qE 'min 7, max (8|9|[1-9][0-9]) cycles' $(OWN_DIR)/$@.out
+	grep -qE 'min 7, max ([89]|[1-9][0-9]+) cycles' $(OWN_DIR)/$@.out
 
 check-cells:
 	python3 scripts/check_cells.py $(foreach level,pcdm_matcher pcdm_top,$(level)/synth=build/$(level)/1_synth.v) \

@@ -34,7 +34,7 @@ def main():
         files[files.index(original)] = os.path.abspath(stand_in)
 
     objects = os.path.join(args.work, "obj")
-    build = ["verilator", "--binary", "--timing", "-j", "2", "-O2", "--Mdir", objects,
+    build = ["verilator", "--binary", "--timing", "-j", "4", "-O2", "--Mdir", objects,
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "latency_tb",
              "scripts/latency_tb.sv"] + files + ["rtl/models/fakeram7_128x64.sv", "tests/models/ICGx1_ASAP7_75t_R.v"]
     run(build, os.path.join(args.work, "build.log"), args.timeout)
@@ -44,7 +44,7 @@ def main():
     with open(log) as handle:
         text = handle.read()
     for line in text.splitlines():
-        if line.startswith(("MISMATCH", "LATE")):
+        if line.startswith(("RUN", "CODEBOOK", "ERROR", "MISMATCH", "LATE ")):
             print(line)
     verdict = re.search(r"^LATENCY (PASS|FAIL): (.*)$", text, flags=re.M)
     if not verdict:
