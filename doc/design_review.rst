@@ -217,6 +217,48 @@ here.
      - ``test=offsets`` (a header write alone cuts a stored 16-entry codebook
        to NENT = 0 and to 5), and the gate simulations, which start the
        SRAMs at random
+   * - AR-7
+     - Blocks 100 cycles apart from reset: the interleaver released block
+       0 after 63 cycles without a finished block, and the residue of its
+       last pair waited about 100 cycles for block 1's first pair. The
+       latency check measured up to 7,978 cycles against the limit of 6
+       with pauses inside a block at the 600-bit codebook.
+     - serious
+     - No timed release. A read that leaves a residue is made only in a
+       run of 16 finished blocks, and held blocks wait unread until the
+       run is complete or a stop drains them (Output interleaver).
+     - ``make check-latency`` (sparse, bursty and start-stop input at the
+       90-bit, 570-bit and 600-bit codebooks, 37 runs)
+   * - AR-8
+     - The drain was decided when CTRL.EN had been low for 16 cycles, and
+       new blocks joined it while EN was back at 1. EN low at cycle 300
+       and high at 330, with block 15 finishing at 380, gave no fill; with
+       block 15 finishing at 381 it gave 44 zero amplitudes. A testbench
+       could not predict the beats.
+     - serious
+     - A stop lasts from the fall of EN until the blocks taken before it
+       have left, and the distributor takes no block in between.
+     - ``test=stalls``, ``make check-latency`` (stops under input and
+       after a pause)
+   * - AR-9
+     - The count of blocks started less blocks finished was 6 bits, and 64
+       open blocks (16 queued in each partition) read as zero, which
+       would allow a drain with blocks still to come.
+     - minor
+     - The count has 8 bits. The distributor starts at most one block a
+       cycle, so one start bit a cycle is enough.
+     - review of the RTL
+   * - AR-10
+     - ``out_ready`` selected the next state of the 128 ``out_data`` flops
+       and the skid control, about 140 loads from one pin, and the top
+       missed setup there by 18.0 ps in a one-command build.
+     - minor
+     - ``out_ready`` drives only the select of two output entries. The
+       entry taken is seen one cycle later, and an eighth credit covers
+       that cycle, so the stream still moves a beat a cycle. Worst-case
+       storage is the two entries and six skid slots, equal to the
+       credits.
+     - ``test=stalls`` (random ``out_ready``), the bench's rate runs
 
 The later changes were reviewed from the requirements, the plan and the
 specification, without the RTL: the framing loop split into an exit loop
@@ -225,3 +267,13 @@ W = 28. The review compared the split framing with the numbered mapping rule
 on 400 random blocks of every project codebook and 3,000 more, at W = 28
 and W = 32, and found no mismatch. It found no fault in the choice of W = 28
 for the 64-QAM codebooks.
+
+The interleaver's changes (AR-7 to AR-10) were reviewed from the
+specification, the interface and the changed RTL only, by working ten cases
+cycle by cycle in a bench of the interleaver alone: full rate, blocks 100
+cycles apart, a stop after 5 blocks, EN set again during a stop, ``out_ready``
+low in a run and toggling, a core reset in a run, and a framer that stops
+inside a block. The read-to-output limit held in every case with
+``out_ready`` high around the read. The review also corrected the held
+amount in the specification to 4,244 amplitudes and asked that the latency
+section state how long ``out_ready`` must be high.

@@ -143,18 +143,20 @@ it while valid is high and ready is low. ``out_valid`` never waits for
 ``in_valid`` in the same cycle.
 
 With CTRL.EN at 1, blocks leave in runs of 16 counted from the last empty
-residue (reset or drain), and a run leaves only when all of its blocks are
+residue (reset or stop), and a run leaves only when all of its blocks are
 finished. Until then the first block of the run sends its first 256
 amplitudes and the rest is held, so up to 4,244 amplitudes can wait inside
 the block while the input is slow or stopped. They leave when the input
-brings the rest of the run, or when CTRL.EN is cleared. When CTRL.EN is 0,
-the distributor is idle and every block that it started has finished for
-16 cycles, the block drains. Every block held is sent, the last partial
-beat is completed with zero amplitudes, and the block taken after EN
-returns to 1 starts at amplitude 0 of a new beat. The drain ends only when
-the last beat is sent, so if EN returns to 1 during it, the blocks of the
-new input that are finished in time join the drain, and the zero fill
-follows the last of them.
+brings the rest of the run, or when CTRL.EN is cleared.
+
+A stop lasts from CTRL.EN falling until every block taken before the fall
+has been sent. Once the distributor is idle and every block that it started
+has finished for 16 cycles, every block held is sent and the last partial
+beat is completed with zero amplitudes. The block takes no new input during
+a stop, even if EN returns to 1 before it ends, so ``in_ready`` stays low
+until then, and the first block after the stop starts at amplitude 0 of a
+new beat. The output therefore depends only on the input and on the blocks
+taken before each fall of EN.
 
 APB follows AMBA APB with wait states. Local registers answer with no wait
 state; registers that live in the core domain answer after the handshake with
@@ -211,7 +213,7 @@ Register behaviour
 
 - CTRL.EN = 0 stops the distributor at the next block boundary and drops
   ``in_ready``; blocks already taken finish and reach ``out_data`` in the
-  drain. If the framer stops inside a block, the drain waits until the
+  stop. If the framer stops inside a block, the stop waits until the
   framer brings the rest of it.
 - RATE.SEL selects the codebook of every block that the distributor starts
   from then on. A write while CTRL.EN = 1 completes with PSLVERR and changes

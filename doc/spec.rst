@@ -152,30 +152,34 @@ The residue amplitudes of a read leave with the next beat, so a read that
 leaves a residue must be followed by another read in the next cycle. The
 residue keeps its size from pair to pair and grows by 44 (mod 64) at each
 block, so it is empty again only after 16 blocks (4800 amplitudes, 75
-beats). A read that leaves a residue therefore commits the interleaver to
-every read up to that point, and no shorter look-ahead is enough. We read
-in runs. A read that leaves a residue is made only in a run, and a run
-starts only when every partition holds at least four finished blocks, which
-covers the current block and the 15 after it. Once started, a run never
-waits for a block. For example, after a reset the first block's pairs 0 to
-3 leave at once, but its last pair and everything after it wait until
-blocks 1 to 15 are finished.
+beats). Each pair is read once and in order, and no fill is allowed while
+``CTRL.EN`` is set, so a read that leaves a residue commits the interleaver
+to every read up to the next empty residue, and no shorter look-ahead is
+enough. We read in runs. A read that leaves a residue is made only in a
+run, and a run starts only when every partition holds at least four
+finished blocks, which covers the current block and the 15 after it. Once
+started, a run never waits for a block. For example, after a reset the
+first block's pairs 0 to 3 leave at once, but its last pair and everything
+after it wait until blocks 1 to 15 are finished.
 
 While ``CTRL.EN`` is set there is no other way to start a run. When blocks
 arrive further apart, or the input stops, the blocks that do not yet make
 a run wait unread in the partitions' output buffers, and no amplitude that
-has been read waits in the residue. Up to 15 blocks and the last pair of
-the 16th can be held this way, and they leave when the input brings the
-rest of the run or when ``CTRL.EN`` is cleared.
+has been read waits in the residue. The last pair of the run's first block
+and up to 14 blocks after it (4,244 amplitudes) can be held this way. They
+leave when the input brings the rest of the run or when ``CTRL.EN`` is
+cleared, so a block's own latency has no bound while the input is slower
+than a run.
 
-When ``CTRL.EN`` is clear, the distributor is idle and every block that it
-started has finished (a count of blocks started less blocks finished is
-zero) for 16 cycles, the interleaver drains. It sends the blocks held as
-one run, and a beat that still holds the tail of the last block is sent in
-the next cycle with zero fill. The drain goes on until the residue is
-empty, even if ``CTRL.EN`` is set again in between, so the tail never waits
-for a block. The next block after the drain starts at amplitude 0 of a new
-beat, as after a core reset.
+A stop lasts from ``CTRL.EN`` falling until every block taken before it has
+left, and the distributor starts no block in between, even if EN returns.
+Once the distributor is idle and every block that it started has finished
+(a count of blocks started less blocks finished is zero) for 16 cycles, the
+interleaver drains. It sends the blocks held as one run, and a beat that
+still holds the tail of the last block is sent in the next cycle with zero
+fill. The first block after the stop starts at amplitude 0 of a new beat,
+as after a core reset. The distributor starts at most one block a cycle, so
+one start bit a cycle is enough for the count.
 
 ``out_ready`` drives one flop, the select of the output entry on the port,
 which turns to the other entry when a beat is taken. The entry taken is
@@ -470,8 +474,9 @@ after its read (see Output interleaver). So the latency from the SRAM read edge 
 residue, and counted from the request flop it is 5 and 6. The residue case
 uses the whole limit. A register added anywhere between the request flop and
 ``out_data`` would break it, so long wires on this path are fixed by
-placement and buffering. The figures assume ``out_ready`` high, since a beat
-held in the skid buffer delays everything behind it.
+placement and buffering. The figures assume ``out_ready`` high from two
+cycles before the read to six cycles after it, since a beat held in the skid
+buffer delays everything behind it.
 
 Resets
 ------

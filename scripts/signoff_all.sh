@@ -10,34 +10,49 @@ failed=()
 step() {
   local name=$1
   shift
-  echo "== $name"
+  echo "== $name started $(date -u +%H:%M:%S)"
   if "$@" > "build/signoff_all/$name.log" 2>&1; then
-    echo "   passed"
+    echo "== $name passed $(date -u +%H:%M:%S)"
   else
-    echo "   FAILED, last lines of build/signoff_all/$name.log:"
+    echo "== $name FAILED $(date -u +%H:%M:%S), last lines of build/signoff_all/$name.log:"
     tail -n 5 "build/signoff_all/$name.log"
-    failed+=("$name")
     return 1
   fi
 }
 
-step flow_matcher make eco views LEVEL=pcdm_matcher
+# Own checks on the routed levels, one after the other
+own_checks() {
+  local own_failed=0
+  step scan_matcher make check-scan LEVEL=pcdm_matcher OWN_STAGE=final || own_failed=1
+  step scan_top make check-scan LEVEL=pcdm_top OWN_STAGE=final || own_failed=1
+  step four_state_matcher make check-four-state LEVEL=pcdm_matcher || own_failed=1
+  step four_state_top make check-four-state LEVEL=pcdm_top || own_failed=1
+  step four_state_netlist_matcher make check-four-state-netlist LEVEL=pcdm_matcher OWN_STAGE=final || own_failed=1
+  step four_state_netlist_top make check-four-state-netlist LEVEL=pcdm_top OWN_STAGE=final || own_failed=1
+  step latency make check-latency || own_failed=1
+  step reserve make check-reserve || own_failed=1
+  step cells make check-cells LEVEL=pcdm_top OWN_STAGE=final || own_failed=1
+  step routed_matcher make check-routed LEVEL=pcdm_matcher || own_failed=1
+  step routed_top make check-routed LEVEL=pcdm_top || own_failed=1
+  step flat_timing make flat-timing || own_failed=1
+  return $own_failed
+}
+
+step flow_matcher make eco views LEVEL=pcdm_matcher || failed+=(flow_matcher)
 
 # The partition's sign-off runs beside the top's flow, which reads only the
 # partition's views and GDS
 step signoff_matcher signoff run signoff/pcdm_matcher.toml --record -j 6 &
 matcher_signoff=$!
-step flow_top make eco LEVEL=pcdm_top
+step flow_top make eco LEVEL=pcdm_top || failed+=(flow_top)
 wait $matcher_signoff || failed+=(signoff_matcher)
-step signoff_top signoff run signoff/pcdm_top.toml --record
-step scan_matcher make check-scan LEVEL=pcdm_matcher OWN_STAGE=final
-step scan_top make check-scan LEVEL=pcdm_top OWN_STAGE=final
-step four_state_top make check-four-state-netlist LEVEL=pcdm_top OWN_STAGE=final
-step latency make check-latency
-step cells make check-cells LEVEL=pcdm_top OWN_STAGE=final
-step routed_matcher make check-routed LEVEL=pcdm_matcher
-step routed_top make check-routed LEVEL=pcdm_top
-step flat_timing make flat-timing
+
+# The own checks read only the flow's databases, so they run beside the
+# top's sign-off
+own_checks &
+own=$!
+step signoff_top signoff run signoff/pcdm_top.toml --record || failed+=(signoff_top)
+wait $own || failed+=(own_checks)
 
 grep -h "^SIGNOFF" build/signoff_all/signoff_*.log
 if [ "${#failed[@]}" -gt 0 ]; then
