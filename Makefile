@@ -250,11 +250,11 @@ flat-timing-fault:
 	grep -qF "FLAT FAIL" $(FLAT_DIR)/fault/flat.out
 	grep -qE "PROBLEM net of \S+ is partly annotated" $(FLAT_DIR)/fault/flat.out
 
-# Layout pictures of both routed levels for runs/, wires and macros only
+# Floorplan pictures of both routed levels for runs/
 pictures:
-	klayout -zz -r scripts/layout_picture.py -rd def=build/pcdm_matcher/7_eco.def -rd routed=1 -rd width=480 \
+	klayout -zz -r scripts/layout_picture.py -rd def=build/pcdm_matcher/7_eco.def -rd width=480 \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" -rd out=runs/pcdm_matcher_final.png
-	klayout -zz -r scripts/layout_picture.py -rd def=build/pcdm_top/7_eco.def -rd routed=1 -rd width=1280 \
+	klayout -zz -r scripts/layout_picture.py -rd def=build/pcdm_top/7_eco.def -rd width=1280 \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) build/pcdm_matcher/views/pcdm_matcher.lef" -rd out=runs/pcdm_top_final.png
 
 # An OpenROAD script in the level's settings, for debugging
