@@ -30,19 +30,139 @@ if {$corner eq "slow"} {
 set lib $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib
 
-# The limit goes on each data input pin of the written view
+# The top balances its registers to the partition's clock latency
+if {$corner eq "slow"} {
+  set file [open $views/${design}_latency.txt w]
+  puts $file [format %.1f [mean_clock_arrival clk]]
+  close $file
+}
+
+# write_timing_model sets the SDC's derates aside, and the top derates no
+# check arc, so the view's setup and hold values held the clock and data
+# paths inside at nominal delay. R28's u_matcher0/q_data[29] read +10.3 ps
+# of hold at the top through the fast view and -2.7 ps in flat timing, 14.7
+# ps of that from the missing derates. Each value is taken again below with
+# the derates in force, the same way as the tool takes it: the widest of
+# capture clock latency less data delay plus the register's own margin
+# (data less clock plus margin for setup). The tool's own values must come
+# out again once the derates are removed, or the script stops.
+proc check_margins {ports} {
+  set margins [dict create]
+  foreach port $ports {
+    foreach rf {rise fall} {
+      foreach {check side} {hold min setup max} {
+        foreach end [find_timing_paths -path_delay $side -${rf}_from [get_ports $port]] {
+          if {![$end is_check] && ![$end is_gated_clock]} {
+            continue
+          }
+          set clock [sta::time_sta_ui [$end target_clk_delay]]
+          set data [sta::time_sta_ui [$end data_arrival_time]]
+          set own [sta::time_sta_ui [$end margin]]
+          set margin [expr {$check eq "hold" ? $clock - $data + $own : $data - $clock + $own}]
+          set key [list $port $check $rf]
+          if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
+            dict set margins $key $margin
+          }
+        }
+      }
+    }
+  }
+  return $margins
+}
+
+# Clock to output, earliest or latest arrival at each output
+proc output_arrivals {side} {
+  set arrivals [dict create]
+  foreach port [all_outputs] {
+    foreach rf {rise fall} {
+      foreach end [find_timing_paths -path_delay $side -${rf}_to $port] {
+        set arrival [sta::time_sta_ui [$end data_arrival_time]]
+        set key [list [get_full_name $port] $rf]
+        if {![dict exists $arrivals $key]} {
+          dict set arrivals $key $arrival
+        } elseif {$side eq "min"} {
+          dict set arrivals $key [expr {min($arrival, [dict get $arrivals $key])}]
+        } else {
+          dict set arrivals $key [expr {max($arrival, [dict get $arrivals $key])}]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Data counts from the clock's edge, as in the tool's own search
+unset_input_delay [get_ports $data_inputs]
+set_input_delay 0 -clock clk [get_ports $data_inputs]
+set derated [check_margins $data_inputs]
+unset_timing_derate
+set nominal [check_margins $data_inputs]
+
+# The tool writes each output's latest arrival. The typical and fast views
+# decide hold at the top, which derates the arc itself, so their outputs are
+# moved to the earliest nominal arrival: R28's u_matcher2/ob_data[52] read
+# 8.4 ps more hold at the top than flat. The slow view keeps the latest.
+set shift [dict create]
+if {$corner ne "slow"} {
+  set earliest [output_arrivals min]
+  set latest [output_arrivals max]
+  dict for {key arrival} $earliest {
+    if {[dict exists $latest $key]} {
+      dict set shift $key [expr {$arrival - [dict get $latest $key]}]
+    }
+  }
+}
+
+# Written view: input limits, derated checks and shifted outputs
 set file [open $lib]
 set lines [split [read $file] "\n"]
 close $file
 set pin ""
+set type ""
+set value_rf ""
 set limited 0
+set replaced 0
+set shifted 0
+set apart 0.0
 set out {}
 foreach line $lines {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*timing_type : (\w+);} $line -> type
   # A bus group's own direction line is not a pin's; supply pins are not
   # in the list
   if {[regexp {^\s*bus\(} $line]} {
     set pin ""
+  }
+  if {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf] && $type in {hold_rising setup_rising}} {
+    set value_rf $rf
+    set check [expr {$type eq "hold_rising" ? "hold" : "setup"}]
+  } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> rf] && $type eq "rising_edge"} {
+    set value_rf $rf
+    set check output
+  }
+  if {$value_rf ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent values]} {
+    if {$check eq "output"} {
+      set key [list $pin $value_rf]
+      if {[dict exists $shift $key]} {
+        set delta [dict get $shift $key]
+        set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $delta}]}] ,]
+        set line "${indent}values(\"$values\");"
+        incr shifted
+      }
+    } else {
+      set key [list $pin $check $value_rf]
+      if {![dict exists $derated $key] || ![dict exists $nominal $key]} {
+        error "no $check path from $pin ($value_rf) for the view's check"
+      }
+      set apart [expr {max($apart, abs([dict get $nominal $key] - $values))}]
+      if {abs([dict get $nominal $key] - $values) > 0.5} {
+        error [format "%s %s %s: %.2f ps against the tool's %.2f ps" $pin $check $value_rf \
+          [dict get $nominal $key] $values]
+      }
+      set line [format {%svalues("%.5f");} $indent [dict get $derated $key]]
+      incr replaced
+    }
+    set value_rf ""
   }
   lappend out $line
   if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin in $data_inputs} {
@@ -56,14 +176,9 @@ if {$limited != [llength $data_inputs]} {
 set file [open $lib w]
 puts -nonewline $file [join $out "\n"]
 close $file
+puts [format "View %s: %d check values derated (the tool's own within %.3f ps), %d output tables moved to the earliest arrival" \
+  $corner $replaced $apart $shifted]
 puts "View $corner: $limited data inputs limited to $input_slew_budget ps"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
-}
-
-# The top balances its registers to the partition's clock latency
-if {$corner eq "slow"} {
-  set file [open $views/${design}_latency.txt w]
-  puts $file [format %.1f [mean_clock_arrival clk]]
-  close $file
 }
