@@ -115,7 +115,11 @@ proc main {} {
   }
 
   # Annotation. A driver whose net reaches no load has nothing to annotate
-  # and is only counted.
+  # and is only counted and named. An input port with no load is one that
+  # the design ignores, such as the low bits of the APB byte address, and is
+  # named apart from the cells.
+  set stranded {}
+  set unused {}
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set log [sta::redirect_string_end]
@@ -149,11 +153,15 @@ proc main {} {
     }
     if {$loads > 0} {
       problem "net of $name ($loads loads) has no parasitics"
+    } elseif {[$pin is_top_level_port]} {
+      lappend unused $name
     } else {
       incr floating
+      lappend stranded $name
     }
   }
-  puts "$floating drivers reach no load"
+  puts "$floating drivers reach no load: [join $stranded]"
+  puts "[llength $unused] inputs reach no load: [join $unused]"
 
   # Slack over the whole block
   set slack [dict create]
