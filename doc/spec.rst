@@ -421,6 +421,18 @@ smallest width that meets the rate with margin: W = 28, with 57,094 and
 W = 26 the 600-bit codebook gives exactly 50,000, and one lost cycle a block
 would miss the goal. The figures are in the run records (window width).
 
+For a general codebook the rate follows from two limits of the engine. It
+takes at most W = 28 bits a cycle, and the compaction joins at most 16
+codewords a pass, so a window with n codewords takes ceil(n / 16) passes. A
+block of B bits then takes about the sum of the passes of its ceil(B / 28)
+windows, and the rate is 4 x 300 amplitudes over that many cycles. A
+codebook whose shortest prefix has two bits or more fits at most 14
+codewords in a window, so every window is one pass. With one-bit prefixes a
+window can hold up to 28 codewords and take two passes. The 64-QAM codebook
+with the prefixes "0", "10" and "11" at B = 450 then gives about 38,100
+amplitudes per 1,000 cycles by a model of this rule, which is below the goal
+(design review AR-1). No codebook of the project has a one-bit prefix.
+
 At the 16-QAM codebooks the windows are few but rich, and the splitter sets
 the pace. Worked through with the test codebooks on random data, a block at
 90 to 270 bits takes about 15 to 16 passes on average and 18 at most at

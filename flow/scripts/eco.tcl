@@ -143,8 +143,8 @@ foreach net [$block getNets] {
 
 # Port registers of the core buses whose clock arrives more than
 # PORT_SKEW_TARGET from their mean at the slow corner go to another leaf
-# below the same root whose arrival puts them inside it: the nearest within
-# 50 um, with at most four registers added to a leaf. R25's sign-off found
+# below the same root whose arrival puts them inside it, within 50 um or
+# else 100 um, with at most four registers added to a leaf. R25's sign-off found
 # 14 of 345 port registers up to 67.4 ps from the mean against its 50 ps
 # bar, the interleaver's skid and output control registers on four leaves
 # about 75 ps later than the rest. The moves are chosen here, on the
@@ -212,24 +212,31 @@ if {[llength $::env(PORT_SKEW_PORTS)] > 0} {
     # since every picosecond of the move is taken from the hold or setup of
     # its own paths (R27's first choice, the nearest, moved the 13 late
     # registers by about 70 ps and left the route with 92 markers)
+    # A leaf up to 100 um away is taken only when none lies within 50 um
+    # (R30: a lane register of the core scan chains at +55.2 ps had none)
     set best ""
-    set best_shift 1e9
-    foreach leaf [dict get $leaves $root] {
-      lassign $leaf leaf_net leaf_driver
-      set estimate [expr {[pin_arrival [$leaf_driver getName]/Y] + $wire}]
-      set d [distance $inst $leaf_driver]
-      set used [expr {[dict exists $added [$leaf_net getName]] ? [dict get $added [$leaf_net getName]] : 0}]
-      set shift [expr {abs($estimate - $arrival)}]
-      if {$leaf_net ne $net && abs($estimate - $mean) < $::env(PORT_SKEW_TARGET) && $d <= 50.0 && $used < 4 \
-        && $shift < $best_shift} {
-        set best $leaf
-        set best_shift $shift
-        set best_distance $d
-        set best_estimate $estimate
+    foreach reach {50.0 100.0} {
+      set best_shift 1e9
+      foreach leaf [dict get $leaves $root] {
+        lassign $leaf leaf_net leaf_driver
+        set estimate [expr {[pin_arrival [$leaf_driver getName]/Y] + $wire}]
+        set d [distance $inst $leaf_driver]
+        set used [expr {[dict exists $added [$leaf_net getName]] ? [dict get $added [$leaf_net getName]] : 0}]
+        set shift [expr {abs($estimate - $arrival)}]
+        if {$leaf_net ne $net && abs($estimate - $mean) < $::env(PORT_SKEW_TARGET) && $d <= $reach && $used < 4 \
+          && $shift < $best_shift} {
+          set best $leaf
+          set best_shift $shift
+          set best_distance $d
+          set best_estimate $estimate
+        }
+      }
+      if {$best ne ""} {
+        break
       }
     }
     if {$best eq ""} {
-      puts [format "Port skew: %s (%+.1f ps) has no leaf within 50 um" $name [expr {$arrival - $mean}]]
+      puts [format "Port skew: %s (%+.1f ps) has no leaf within 100 um" $name [expr {$arrival - $mean}]]
       continue
     }
     set leaf_net [lindex $best 0]
@@ -438,6 +445,7 @@ global_route -end_incremental
 # The router can stop on a pin with no access point (DRT-1231) on a net that
 # the ECO did not touch, when a new neighbour blocks the old access. That
 # net loses its wires too and the route starts again.
+set marker_round 0
 for {set attempt 1} {1} {incr attempt} {
   utl::redirectStringBegin
   set failed [catch {
@@ -457,8 +465,26 @@ for {set attempt 1} {1} {incr attempt} {
     if {$violations == 0} {
       break
     }
-    if {$attempt >= 3} {
-      error "detailed route left $violations violations"
+    incr marker_round
+    if {$marker_round >= 3} {
+      odb::write_db $results/7_eco_failed.odb
+      error "detailed route left $violations violations (database in 7_eco_failed.odb)"
+    }
+    # A second route that still leaves markers starts again from the guides
+    # with every signal wire destroyed. R30's second route settled at 97
+    # markers (end-of-line spacing and shorts on M2 to M4 next to new hold
+    # buffers) and its third, after the marked nets lost their wires, at
+    # the same 97.
+    if {$marker_round == 2} {
+      set count 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+      puts "ECO: $violations routing violations left; every signal wire ($count nets) is destroyed"
+      continue
     }
     set nets {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
@@ -480,8 +506,9 @@ for {set attempt 1} {1} {incr attempt} {
     continue
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt >= 3 || [llength $pins] == 0} {
-    error "detailed route failed: $message"
+  if {$attempt >= 5 || [llength $pins] == 0} {
+    odb::write_db $results/7_eco_failed.odb
+    error "detailed route failed: $message (database in 7_eco_failed.odb)"
   }
   foreach {match pin} $pins {
     set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
