@@ -576,6 +576,64 @@ M4, with obstructions on M1 to M4. Its Liberty view is typical only and is
 used at all corners with a 10% derate, so any timing figure on an SRAM
 path is an estimate.
 
+Size
+----
+
+The statement of work estimates about 24,000 cells a partition and 12,000 at
+the top, about 108,000 for the block. Synthesis gives 2.7 times that, and the
+size below replaces the estimate as the planned size. The counts are from the
+flow's synthesis with the hierarchy kept, at W = 28, for the RTL of commit
+976911d (the partition's RTL has not changed since run R21), beside the
+first synthesis at W = 32 (R1). The partition's units add up to more than
+its total, because cleanup after flattening removes 4,848 tie cells on
+constant bits of the chain's output port and 159 unread flops.
+
+===========================  ============  ============
+partition unit               R1, W = 32    W = 28
+===========================  ============  ============
+input queue                  2,345         2,197
+window                       2,772         2,851
+detector array               24,351        13,997
+splitter                     1,037         2,007
+chain transfer functions     27,426        10,083
+framing loop                 1,902         10,713
+resolve                      --            1,335
+placement of items           9,989         4,269
+compaction (merge)           35,774        17,001
+packer                       1,433         1,421
+output buffer                1,204         1,204
+codebook registers           1,676         1,771
+glue                         --            272
+whole partition              110,182       63,934
+===========================  ============  ============
+
+===========================  ============
+top unit                     W = 28
+===========================  ============
+distributor control          1,141
+distributor lanes            12,625
+interleaver                  10,089
+core registers               4,421
+APB registers                2,990
+codebook store               1,840
+reset synchronizers          8
+glue                         5
+whole top                    33,119
+===========================  ============
+
+The block is then 4 x 63,934 + 33,119 = 288,855 cells. The engine is the
+larger part of the excess. The detector array compares 28 window offsets
+with 16 entries of up to 9 bits and picks the first match, about 500 cells an
+offset, and needs 2,325 buffers to spread the window and codebook bits. The
+compaction joins up to 16 codewords of 24 bits a pass, and its slot lookup,
+shifter and joins take 17,001 cells. The framing loop registers every level
+of its tree, so 2,903 of its 10,713 cells are flops. The kit's scan flop has
+only an inverted output, so nearly every flop brings an inverter (9,215
+inverters for 9,966 flops), and the delay-driven mapping adds 5,591 buffers.
+Without buffers and inverters the partition is 49,128 cells, still twice the
+estimate. The outlines below are derived from the synthesized area, not from
+the estimate.
+
 Floorplan
 ---------
 
