@@ -490,6 +490,64 @@ placement and buffering. The figures assume ``out_ready`` high from two
 cycles before the read to six cycles after it, since a beat held in the skid
 buffer delays everything behind it.
 
+Block latency
+~~~~~~~~~~~~~
+
+A block's first amplitude leaves only after the whole block is mapped,
+because the interleaver reads a block only once its partition has written
+the block's last word. After a core reset the first block's pairs 0 to 3
+then leave at once, since the residue is empty and they need no run. The
+partition must first load the block's codebook, because the reset clears the
+valid bit of its codebook registers. The table counts the cycles from the
+edge that takes the first input beat after a core reset to the edge at which
+the FEC encoder takes the first ``out_data`` beat, with the framer valid in
+every cycle, ``out_ready`` high and no register access to the codebook store
+during the load.
+
+==============  ====================================================  ========  ========
+stage           work                                                  570 bits  600 bits
+==============  ====================================================  ========  ========
+distributor     the beat is held with the lane's job, and the lane    1         1
+                writes the first word past its empty staging FIFO
+                into its output register
+partition port  the partition's input register                        1         1
+input queue     the word passes the empty ring into the prefetch      1         1
+                FIFO, and the block's tag enters the tag FIFO
+codebook load   ``cb_req``, the loader's request register, its load   22        22
+                state, the header beat, 17 beats through the
+                partition's input register, the valid bit
+feed            the first word enters the window's queue              1         1
+window          ceil(B/28) windows, one a cycle                       21        22
+engine          the last window through the detectors (1), chain      18        18
+                exits (3), trace (1), framing (5), placement (2),
+                splitter (1), compaction (4) and packer (1), which
+                writes the tenth word
+output buffer   the write FIFO, then the SRAM write, which also sets  2         2
+                ``ob_done``
+interleaver     the finished-block flag, the block count and the      3         3
+                request flop on ``ob_rd``
+output path     request flop to ``out_data`` (Output latency)         5         5
+FEC             the encoder takes the beat                            1         1
+total                                                                 76        77
+==============  ====================================================  ========  ========
+
+A uniform window at the 600-bit codebook brings 14 amplitudes, so the last
+window brings only the block's last six and the packer writes the tenth word
+with them. At the 570-bit codebook the count depends on the block, because
+the packer writes one word a cycle. It holds when the last window brings no
+more than the tenth word's 12 amplitudes, as in a block that reaches its
+room after 30 codewords "010" (+1 each) and is uniform from bit 90. A last
+window that also completes the ninth word adds a cycle, and a block that
+maps to fewer than 300 amplitudes adds a cycle for each word that the packer
+completes with zeros after the last window. A later block also
+waits for the run that carries it (see Output interleaver), so its latency
+depends on the input.
+
+``make check-latency`` measures both counts on the RTL, with the block above
+at the 570-bit codebook, and fails when either differs from the table. The
+top testbench checks the same counts in its runs ``test=workload`` (570
+bits) and ``test=uniform`` (600 bits).
+
 Resets
 ------
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Output buffer read to out_data latency of the RTL, in Verilator."""
+"""Output buffer read to out_data latency of the RTL, and the latency of
+the first block after a core reset against the specification, in Verilator."""
 
 import argparse
 import json
@@ -11,6 +12,34 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from tools import ROOT, ToolError, run  # noqa: E402
 
+SPEC = os.path.join(ROOT, "doc/spec.rst")
+BLOCK_LINE = re.compile(r"^BLOCK LATENCY codebook (\d+) \((\d+) bits\): first out_data beat (-?\d+) cycles "
+                        r"after the first input beat, specified (\d+)$", flags=re.M)
+
+
+def specified_block_latency():
+    """Cycles by block length from the total row of the specification's
+    Block latency table."""
+    with open(SPEC) as handle:
+        lines = handle.read().splitlines()
+    try:
+        start = lines.index("Block latency")
+    except ValueError:
+        raise ToolError("%s has no section Block latency" % SPEC)
+    if not lines[start + 1].startswith("~~~"):
+        raise ToolError("Block latency in %s is not a subsection" % SPEC)
+    columns = None
+    for line in lines[start + 2:]:
+        if line.startswith("~~~") or line.startswith("---"):
+            break
+        header = re.match(r"^stage\b.*?\s(\d+) bits\s+(\d+) bits\s*$", line)
+        if header:
+            columns = [int(header.group(1)), int(header.group(2))]
+        total = re.match(r"^total\s+(\d+)\s+(\d+)\s*$", line)
+        if total and columns:
+            return {columns[0]: int(total.group(1)), columns[1]: int(total.group(2))}
+    raise ToolError("the Block latency section of %s has no table with a total row" % SPEC)
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -20,6 +49,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     started = time.time()
+    specified = specified_block_latency()
     os.makedirs(args.work, exist_ok=True)
 
     files = []
@@ -44,14 +74,35 @@ def main():
     with open(log) as handle:
         text = handle.read()
     for line in text.splitlines():
-        if line.startswith(("RUN", "CODEBOOK", "ERROR", "MISMATCH", "LATE ")):
+        if line.startswith(("RUN", "CODEBOOK", "BLOCK", "ERROR", "MISMATCH", "LATE ")):
             print(line)
     verdict = re.search(r"^LATENCY (PASS|FAIL): (.*)$", text, flags=re.M)
     if not verdict:
         raise ToolError("the bench ended without a verdict (log %s)" % log)
-    print("latency %s: %s, build %.0f s, total %.0f s"
-          % (verdict.group(1), verdict.group(2), build_time, time.time() - started))
-    return 0 if verdict.group(1) == "PASS" else 1
+
+    # Block latency, measured against the bench's figure and the
+    # specification's
+    outcome = verdict.group(1)
+    measured = {}
+    for slot, bits, cycles, bench in BLOCK_LINE.findall(text):
+        bits, cycles, bench = int(bits), int(cycles), int(bench)
+        measured[bits] = cycles
+        if bits not in specified:
+            print("MISS block latency at %s bits is not in the specification" % bits)
+            outcome = "FAIL"
+        elif cycles != specified[bits] or bench != specified[bits]:
+            print("MISS block latency at %d bits (codebook %s): measured %d, bench %d, specification %d cycles"
+                  % (bits, slot, cycles, bench, specified[bits]))
+            outcome = "FAIL"
+    for bits in sorted(set(specified) - set(measured)):
+        print("MISS block latency at %d bits was not measured" % bits)
+        outcome = "FAIL"
+    figures = ", ".join("%d cycles at %d bits" % (measured[bits], bits) for bits in sorted(measured))
+    print("latency %s: %s, block latency %s (specified %s), build %.0f s, total %.0f s"
+          % (outcome, verdict.group(2), figures or "not measured",
+             ", ".join("%d at %d bits" % (specified[bits], bits) for bits in sorted(specified)),
+             build_time, time.time() - started))
+    return 0 if outcome == "PASS" else 1
 
 
 if __name__ == "__main__":

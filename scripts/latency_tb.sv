@@ -4,6 +4,7 @@
 module latency_tb;
 
   localparam int LIMIT = 6;
+  localparam int BLOCK_WAIT_CYCLES = 2000;
   localparam int FEWEST_READS = 200;
   localparam int MAX_RUNS = 48;
   localparam int MAX_REPORTED = 30;
@@ -28,6 +29,10 @@ module latency_tb;
   localparam int SHORT_CODEBOOK = 1;
   localparam int LONG_CODEBOOK = 2;
   localparam int UNIFORM_CODEBOOK = 3;
+
+  // First input beat to first out_data beat for the first block after a
+  // core reset, as specified, at the 570-bit and 600-bit codebooks
+  localparam int BLOCK_LATENCY [CODEBOOKS] = '{0, 0, 76, 77};
 
   localparam int SPARSE_PACES = 7;
   localparam int SPARSE_PACE [SPARSE_PACES] = '{16, 32, 48, 60, 72, 100, 250};
@@ -93,8 +98,11 @@ module latency_tb;
   // A beat is offered while fewer than framer_target bits have been offered.
   // With framer_pace set, offers are spaced so that a block's bits arrive
   // every framer_pace cycles on average; framer_percent draws a random share
-  // of the cycles on top.
+  // of the cycles on top. A beat waiting in framer_lead goes first. A core
+  // reset drops the beat on offer.
   bit     framer_on = 1'b0;
+  bit     framer_lead_pending = 1'b0;
+  logic [127:0] framer_lead = '0;
   int     framer_percent = 100;
   int     framer_pace = 0;
   int     framer_bits = 300;
@@ -109,12 +117,13 @@ module latency_tb;
     if (framer_pace > 0 && framer_credit < 128 * framer_pace) begin
       framer_credit += framer_bits;
     end
-    if (!in_valid || in_ready) begin
+    if (!in_valid || in_ready || !rst_n) begin
       offer = framer_on && framer_offered < framer_target && ($urandom % 100 < framer_percent)
            && (framer_pace == 0 || framer_credit >= 128 * framer_pace);
       in_valid <= offer;
       if (offer) begin
-        in_data <= {$urandom, $urandom, $urandom, $urandom};
+        in_data <= framer_lead_pending ? framer_lead : {$urandom, $urandom, $urandom, $urandom};
+        framer_lead_pending = 1'b0;
         framer_offered += 128;
         if (framer_pace > 0) framer_credit -= 128 * framer_pace;
       end
@@ -133,6 +142,7 @@ module latency_tb;
 
   int           current_run = 0;
   bit           stopping = 1'b0;
+  bit           measuring = 1'b0;
   int           read_count [4];
   longint       read_cycle [$];
   int           read_block [$];
@@ -147,7 +157,7 @@ module latency_tb;
   logic [127:0] beat_data [$];
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !measuring) begin
       for (int i = 0; i < pending.size(); i++) begin
         if (read_cycle[pending[i]] + 3 == cycle) begin
           read_pair[pending[i]] = pair_pins[read_partition[pending[i]]];
@@ -371,6 +381,73 @@ module latency_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // Block latency
+  longint first_take = -1;
+  longint first_beat = -1;
+  int     block_checked = 0;
+  int     block_wrong = 0;
+
+  always @(posedge clk) begin
+    if (measuring && rst_n) begin
+      if (in_valid && in_ready && first_take < 0) first_take = cycle;
+      if (out_valid && first_beat < 0) first_beat = cycle;
+    end
+  end
+
+  // The first block after a core reset, with the framer valid in every
+  // cycle. The reads of this block are not judged. At the 570-bit codebook
+  // block 0 starts with 30 codewords "010" (+1 each), which reach its room
+  // (D0 - C_max = 29), so it is uniform from bit 90 and its last window
+  // brings only its last five amplitudes.
+  task automatic block_latency(input int codebook);
+    int slot = CODEBOOK_SLOT[codebook];
+    logic [31:0] value;
+    logic [63:0] climb;
+    longint spent = 0;
+    longint measured;
+
+    measuring = 1'b1;
+    framer_on = 1'b0;
+    apb_read(RATE, value);
+    if (value[3:0] != 4'(slot)) apb_write(RATE, slot);
+    @(negedge clk);
+    rst_n = 1'b0;
+    idle(10);
+    rst_n = 1'b1;
+    do begin
+      apb_read(CORE, value);
+    end while (value[1:0] !== 2'b10);
+
+    framer_lead = {$urandom, $urandom, $urandom, $urandom};
+    if (CODEBOOK_BITS[codebook] == 570) begin
+      climb = image[17 * slot + 2];
+      if (climb[3:0] != 4'd3 || climb[19:16] != 4'd2 || climb[6:4] != 3'b010) begin
+        problem($sformatf("codebook slot %0d entry 1 is %016h, not \"010\" of two amplitudes", slot, climb));
+      end
+      for (int j = 0; j < 90; j++) framer_lead[j] = climb[4 + j % 3];
+    end
+    framer_lead_pending = 1'b1;
+    set_framer(0, 100);
+    framer_bits = CODEBOOK_BITS[codebook];
+    first_take = -1;
+    first_beat = -1;
+    framer_target = framer_offered + 64 * 600;
+    framer_on = 1'b1;
+    apb_write(CTRL, 32'd1);
+    while (first_beat < 0 && spent < BLOCK_WAIT_CYCLES) begin
+      @(negedge clk);
+      spent++;
+    end
+    framer_on = 1'b0;
+    apb_write(CTRL, 32'd0);
+
+    measured = (first_take >= 0 && first_beat >= 0) ? first_beat - first_take : -1;
+    block_checked++;
+    if (measured != BLOCK_LATENCY[codebook]) block_wrong++;
+    $display("BLOCK LATENCY codebook %0d (%0d bits): first out_data beat %0d cycles after the first input beat, specified %0d",
+             slot, CODEBOOK_BITS[codebook], measured, BLOCK_LATENCY[codebook]);
+  endtask
+
   // The runs at one codebook. Each ends with a stop under its own input.
   task automatic codebook_runs(input int codebook);
     start_run("full rate", codebook);
@@ -474,6 +551,8 @@ module latency_tb;
     program_codebook(UNIFORM_CODEBOOK);
     codebook_runs(LONG_CODEBOOK);
     codebook_runs(UNIFORM_CODEBOOK);
+    block_latency(UNIFORM_CODEBOOK);
+    block_latency(LONG_CODEBOOK);
 
     for (int k = 0; k < runs; k++) begin
       run_reads[k] = 0;
@@ -577,10 +656,12 @@ module latency_tb;
       end
     end
 
-    verdict = (runs > 0 && fewest >= FEWEST_READS && longest <= LIMIT && wrong == 0 && problems == 0) ? "PASS" : "FAIL";
-    $display("LATENCY %s: %0d runs, %0d reads, %0d amplitudes, min %0d, max %0d cycles (limit %0d), %0d amplitudes of %0d reads above the limit, %0d never out, %0d amplitudes not from their read, worst in run %0d (%s, %0d bits), fewest reads %0d in run %0d, %0d bench errors",
+    verdict = (runs > 0 && fewest >= FEWEST_READS && longest <= LIMIT && wrong == 0 && problems == 0
+               && block_checked == 2 && block_wrong == 0) ? "PASS" : "FAIL";
+    $display("LATENCY %s: %0d runs, %0d reads, %0d amplitudes, min %0d, max %0d cycles (limit %0d), %0d amplitudes of %0d reads above the limit, %0d never out, %0d amplitudes not from their read, worst in run %0d (%s, %0d bits), fewest reads %0d in run %0d, %0d of %0d block latencies off the specified figure, %0d bench errors",
              verdict, runs, measured, amplitudes, shortest, longest, LIMIT, late, late_reads, unplaced, wrong,
-             worst_run, run_name[worst_run], CODEBOOK_BITS[run_codebook[worst_run]], fewest, fewest_run, problems);
+             worst_run, run_name[worst_run], CODEBOOK_BITS[run_codebook[worst_run]], fewest, fewest_run, block_wrong,
+             block_checked, problems);
     $finish;
   end
 
