@@ -238,8 +238,8 @@ here.
      - serious
      - A stop lasts from the fall of EN until the blocks taken before it
        have left, and the distributor takes no block in between.
-     - the review's case 4, in a bench of the interleaver alone; no run of
-       the project's benches sets EN again during a stop yet
+     - ``test=stalls`` (eight stops with EN set again 0 to 8 ``pclk``
+       cycles after the fall, the zero fill placed from BLOCKS_IN)
    * - AR-9
      - The count of blocks started less blocks finished was 6 bits, and 64
        open blocks (16 queued in each partition) read as zero, which
