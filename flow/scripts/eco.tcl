@@ -19,6 +19,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 remove_fillers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Port budgets follow the extracted tree
 read_constraints
@@ -467,23 +468,70 @@ for {set attempt 1} {1} {incr attempt} {
     }
     incr marker_round
     if {$marker_round >= 3} {
-      odb::write_db $results/7_eco_failed.odb
+      write_db $results/7_eco_failed.odb
       error "detailed route left $violations violations (database in 7_eco_failed.odb)"
     }
-    # A second route that still leaves markers starts again from the guides
-    # with every signal wire destroyed. R30's second route settled at 97
-    # markers (end-of-line spacing and shorts on M2 to M4 next to new hold
-    # buffers) and its third, after the marked nets lost their wires, at
-    # the same 97.
+    # A second route that still leaves markers gives the cells beside them
+    # room. R30's second route left 97 markers, most of them next to new
+    # hold buffers packed among older ones, and the router rebuilt the same
+    # wires on the same guides whether the marked nets or every signal wire
+    # had lost theirs. The cells within a micron of a marker, other than
+    # macros, taps and clock buffers, move apart with two sites of padding,
+    # their nets are routed globally again and the route runs once more.
     if {$marker_round == 2} {
-      set count 0
-      foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr count
+      set boxes {}
+      foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+        lappend boxes [list [expr {round(($x0 - 1.0) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
+          [expr {round(($x1 + 1.0) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+      }
+      set near {}
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+          continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set box [$inst getBBox]
+        foreach marker $boxes {
+          lassign $marker mx0 my0 mx1 my1
+          if {[$box xMax] >= $mx0 && [$box xMin] <= $mx1 && [$box yMax] >= $my0 && [$box yMin] <= $my1} {
+            lappend near $inst
+            break
+          }
         }
       }
-      puts "ECO: $violations routing violations left; every signal wire ($count nets) is destroyed"
+      global_route -start_incremental
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      set cells {}
+      foreach inst $near {
+        $inst setPlacementStatus PLACED
+        lappend cells [get_cells [$inst getName]]
+      }
+      set_placement_padding -instances $cells -left 2 -right 2
+      detailed_placement
+      set_placement_padding -instances $cells -left 0 -right 0
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+      foreach inst $near {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+      global_route -end_incremental
+      puts "ECO: $violations routing violations left; [llength $near] cells beside them move apart"
       continue
     }
     set nets {}
@@ -507,7 +555,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {$attempt >= 5 || [llength $pins] == 0} {
-    odb::write_db $results/7_eco_failed.odb
+    write_db $results/7_eco_failed.odb
     error "detailed route failed: $message (database in 7_eco_failed.odb)"
   }
   foreach {match pin} $pins {
