@@ -416,7 +416,7 @@ block takes exactly ceil(600/W) cycles (22 at W = 28, 19 at W = 32) and the
 measured rates are higher than the table's. W is chosen among the widths that
 meet the rate in the sustained workload, as the one nearest the partition's
 cell estimate. Every width is above the estimate, so the choice is the
-smallest width that meets the rate with margin: W = 28, with 57,094 and
+smallest width that meets the rate with margin: W = 28, with 57,142 and
 54,545 amplitudes per 1,000 cycles at the 570-bit and 600-bit codebooks. At
 W = 26 the 600-bit codebook gives exactly 50,000, and one lost cycle a block
 would miss the goal. The figures are in the run records (window width).
@@ -444,7 +444,10 @@ The top testbench measures the rate. Its workload run prints
 prints ``FIGURE amps_per_kcycle_uniform N`` at the 600-bit codebook. N is
 the number of amplitudes of whole blocks delivered between two block ends at
 least 100 blocks apart, per 1,000 cycles, with ``out_ready`` high and the
-framer always valid. Both must be at least 50,000.
+framer always valid. The codebooks run starts each of the 16 codebooks from
+a stopped core, measures it the same way over 112 blocks from block 32, and
+prints ``FIGURE amps_per_kcycle_lowest N`` with the lowest. All three must
+be at least 50,000.
 
 Port loads
 ~~~~~~~~~~
@@ -812,19 +815,31 @@ side then has the other half for its flop's clock-to-output and up to about
 Figures from runs
 -----------------
 
-These come from the runs named in the run table of the project.
+These come from the runs named in the run table of the project and from the
+project's own checks at the commits named.
 
-- W = 28. The sustained workload gives 57,094 amplitudes per 1,000 cycles at
-  the 570-bit codebook and 54,545 at the 600-bit codebook, with no fill
-  cycle between blocks.
-- Cells at first synthesis, W = 32: 110,182 a partition (R1). As built,
-  W = 28: 65,728 a partition (R13) and 33,174 at the top (R11), against the
-  estimates of 24,000 and 12,000.
-- Partition outline 124.74 x 185.22 um (1:1.48) at 46% after placement
-  (R13). The top outline follows from it and the 10 um channels (R14).
-- Scan: eight chains of 1,295 flops a partition (R13).
-
-Not measured yet: the latency from a block's first input beat to its first
-output amplitude, the clock insertion delay and skew of either level, the
-power in the workload and the static drop, and the cycles a block at each
-16-QAM codebook at W = 28 (a model of the specification gives 14.3 to 16.6).
+- W = 28. Over all 16 codebooks the lowest sustained rate is 54,545
+  amplitudes per 1,000 cycles, at the 600-bit uniform codebook, where a
+  block takes exactly 22 cycles in its partition. The 570-bit codebook gives
+  56,852 to 57,142 depending on the data, 510 and 540 bits give 62,921 and
+  59,893, and every codebook of 480 bits or fewer runs at the FEC bus's
+  64,000, so the engine's own cycles a block at the 16-QAM codebooks are not
+  visible at the ports (bench ``test=codebooks``, commit 3cf62ce).
+- Block latency, first input beat to first output beat after a core reset:
+  76 cycles at the 570-bit codebook and 77 at the 600-bit codebook, as
+  derived in Block latency (latency check, commit 4925533).
+- Output buffer read to ``out_data``: 5 to 6 cycles over 13,935 reads in 37
+  runs of sparse, bursty, start-stop and full-rate input at the 90-bit,
+  570-bit and 600-bit codebooks (latency check, commit 2736e42).
+- Cells: 63,934 a partition (R21 and R29, unchanged RTL) and 33,119 at the
+  top (commit 976911d), against the estimates of 24,000 and 12,000. Size
+  gives the split by unit.
+- Partition outline 123.12 x 182.52 um (1:1.48), 49% after the tree (R21,
+  R29). Top outline 524.88 x 225.18 um with 9.98 um channels (R28, R30).
+- Clock tree: the partition's insertion delay is 314 ps at SS with 62 ps of
+  skew (R21), and the top's 420 ps with 104 ps (R28).
+- Power in the workload run: 29.1 mW a partition (R21) and 133.6 mW for the
+  whole block (R28). Static drop: 0.78% in the partition (R21) and 1.64% at
+  the top (R28), 2.42% summed.
+- Scan: eight chains a partition and nine at the top, 44,302 flops in all
+  (R28).

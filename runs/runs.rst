@@ -68,6 +68,14 @@ R25    pcdm_top      28  32,277    +7.1        0         +5.3      0      0    9
 R26    pcdm_top      28  32,277    +22.1       0         +9.2      0      0    95,253, 82%        da35483, ECO
 R27    pcdm_top      28  32,277    +26.9       0         +6.4      0      0    95,255, 82%        da35483, ECO
 R28    pcdm_top      28  32,277    +24.7       0         +6.3      0      0    95,255, 82%        da35483, ECO
+R29    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   10,018, 46%        e8f7745, place
+R29    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   10,675, 49%        e8f7745, tree
+R29    pcdm_matcher  28  63,934    +28.5       0         +10.0     0      --   10,711, 49%        e8f7745, groute
+R29    pcdm_matcher  28  63,934    -2.4        -0.003    -0.9      0      0    10,711, 49%        e8f7745, final
+R30    pcdm_top      28  33,175    -81.5       -0.61     -14.7     --     --   95,116, 82%        2736e42, place
+R30    pcdm_top      28  33,175    -18.2       -0.018    -10.5     --     --   95,326, 82%        2736e42, tree
+R30    pcdm_top      28  33,175    +15.2       0         +10.0     0      --   95,370, 82%        2736e42, groute
+R30    pcdm_top      28  33,175    -9.9        -0.010    -11.3     0      0    95,370, 82%        2736e42, final
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -77,5 +85,7 @@ W = 28 partition), R16 and R17 (the partition's first clock trees), R17 and
 R18 (the first full pass to GDS and sign-off), R20 and R21 (closing the
 partition), R22 and R23 (the top on the signed-off partition), R24 to R28
 (the top's synthesis names, the partition's input slew budget, and the
-ECO's hold buffers, margins and port registers), and the window width. The
+ECO's hold buffers, margins and port registers), R29 to R31 (the
+interleaver change, the views' derates, the ECO's routing and the first
+closure attempt), and the window width. The
 sign-off runs write their figures to ``signoff.csv``.
