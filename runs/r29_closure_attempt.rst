@@ -77,3 +77,88 @@ iterations.
 
 R31: make signoff
 -----------------
+``make signoff`` ran from a clean clone of commit 976911d with an empty
+build folder. The partition's flow gave the same figures as R29 up to the
+final database (setup -2.4 ps, hold -0.9 ps before the ECO), since its RTL
+and stages up to the ECO are the same. Its ECO then met the same stop as
+R30: the router first stopped twice on a pin with no access point (the SE
+pins of ``u_engine.u_pack.carry_data[31]`` and
+``u_buffer.g_fifo[2].data[15]``), whose nets were routed again, and then
+settled at 119 markers, which the marked nets' reroute left at 119. The
+run was stopped there, in its full reroute, once R30 had shown that the
+full reroute rebuilds the same markers. The top, both sign-off runs and the
+own checks did not run.
+
+The partition's ECO was then run again in the same build folder with the
+ECO of commit fa1d40f (the RTL and every other stage are the same as at
+976911d). It went the same way up to the 119 markers, moved the 1,304
+cells within a micron of them apart (1,510 um of displacement in all, 9.3 um
+at most) and routed again. The route settled at 119 markers once more, from
+its fifth iteration, at the same coordinates as before the move wherever
+they were compared, and the
+ECO stopped and wrote its database::
+
+    ECO: 119 routing violations left; 107 nets lose their wires
+    ECO: 119 routing violations left; 1304 cells beside them move apart
+    Error: eco.tcl, 577 detailed route left 119 violations (database in 7_eco_failed.odb)
+
+Almost every marker is a short on M2 between an older net and the net of
+one of the ECO's new hold buffers (``hold17xxx``, of about 340 that the
+ECO's hold repair inserted), near the queue at the north edge, in the
+chain and loop registers, and beside the output buffer banks. On R30's
+database the same step had cleared every marker, so it is not enough in
+general. That the markers keep their coordinates after the cells beside
+them have moved points at the guides that the incremental global route
+keeps for nets it does not see as changed, or at the hold buffers' own pin
+access, and neither has been checked yet. The top, both sign-off runs and
+the own checks of R31 were not run.
+
+Partition static drop
+---------------------
+
+R21's partition drop of 0.78% (5.47 mV) against R17's 0.48% was read from
+sign-off's voltage and current files beside a 5 um map of cell density
+and current. The worst point is one cell, ``clkbuf_leaf_31_clk_regs``, a
+BUFx16f at (101.5, 167.1) um that drives both output-buffer SRAM clocks
+and five flops and draws about 52 uA, the most of any standard cell. It
+sits on a 4.5 um stretch of M1 and M2 rail between the last M5 strap with
+rail vias (x = 98.8 um) and the banks' halo (x = 103.3 um), fed from its
+west end only: 1.6 mV at the strap and 5.5 mV at the buffer. In R20 each
+bank had its own BUFx12 leaf; R21's tree put both on one, and its ECO
+upsized it for clock slew. The packed middle of the placement is not the
+cause: it averages 0.49 mV and peaks at 1.97 mV, and drop and density
+correlate by 0.59 over the bins. The next-worst points, the SRAM supply
+pins at 3.1 to 3.4 mV, match R17's worst. The placement is not changed,
+since the drop is inside the partition's 1%. A strap pair just inside each
+bank's halo would feed the stub from both ends.
+
+Before and after
+----------------
+
+=====================  =============  =============  =============  =============
+figure                 R21 / R28      R24 (top)      R29 / R30      R31
+=====================  =============  =============  =============  =============
+partition setup,       +8.4 (ECO,     --             -2.4 (final)   -2.4 (final),
+SS (ps)                sign-off)                                    ECO stopped
+partition hold,        +6.2 (FF,      --             -0.9 (final)   -0.9 (final)
+FF (ps)                sign-off)
+top setup, SS (ps)     +24.6          -40.5 (final)  -9.9 (final)   not run
+top hold, FF (ps)      +6.3           -6.1 (final)   -11.3 (final)  not run
+top cells (synth)      32,271         32,277         33,175         33,119
+read to output         5 to 6 over    --             5 to 6 over    5 to 6 over
+(cycles)               2,483 reads                   13,935 reads   13,935 reads
+lowest codebook rate   not measured   --             54,545         54,545
+=====================  =============  =============  =============  =============
+
+R21 and R28 are the signed-off layouts of the earlier RTL. R29 and R31 share
+the partition's RTL with R21; R30 and R31 carry the new interleaver.
+
+Not run or not checked
+----------------------
+
+- Sign-off of the current RTL at either level, flat timing on it, and the
+  own checks on its routed netlists.
+- The timing effect of the new partition views on the top, beyond the
+  re-timing of R28 against them.
+- Why the partition ECO's markers keep their place after the cells beside
+  them have moved.

@@ -76,6 +76,10 @@ R30    pcdm_top      28  33,175    -81.5       -0.61     -14.7     --     --   9
 R30    pcdm_top      28  33,175    -18.2       -0.018    -10.5     --     --   95,326, 82%        2736e42, tree
 R30    pcdm_top      28  33,175    +15.2       0         +10.0     0      --   95,370, 82%        2736e42, groute
 R30    pcdm_top      28  33,175    -9.9        -0.010    -11.3     0      0    95,370, 82%        2736e42, final
+R31    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   10,018, 46%        976911d, place
+R31    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   10,675, 49%        976911d, tree
+R31    pcdm_matcher  28  63,934    +28.5       0         +10.0     0      --   10,711, 49%        976911d, groute
+R31    pcdm_matcher  28  63,934    -2.4        -0.003    -0.9      0      0    10,711, 49%        976911d, final
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the

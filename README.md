@@ -23,8 +23,10 @@ CTRL.EN fell, and `out_ready` drives one flop. The layouts last signed off,
 the partition R21 and the top R28 (each a whole `signoff run` ending in
 SIGNOFF PASS), are of the earlier RTL (commit da35483). The one-command
 `make signoff` of commit 976911d (run R31) stopped in the partition's ECO,
-whose route left 119 markers; the ECO of commit fa1d40f clears them, and
-the closure run at that flow is still to be made.
+whose route left 119 markers beside the ECO's new hold buffers. The ECO of
+commit fa1d40f moves the cells beside such markers apart, which cleared the
+97 markers of the top's trial R30 but left the partition's 119 in place, so
+the closure run is still to be made.
 
 ## Targets and results
 
@@ -92,7 +94,9 @@ Open (`signoff/pending` and below):
 
 - The current RTL is not signed off at either level, and `make signoff` has
   not yet passed as one command. Its run at commit 976911d stopped in the
-  partition's ECO (119 markers left by its routes); see R31.
+  partition's ECO: its routes leave 119 markers beside the ECO's new hold
+  buffers, at the same places after the cells beside them have been moved
+  apart (R31). The cause has not been found.
 - Flat timing has not been run on the current RTL. On R28 and R21 it missed
   hold by 2.7 ps on two paths into the west partition; the views now read
   those paths 1.8 ps worse than flat timing, so the top's repair sees them.
