@@ -107,10 +107,17 @@ one of the ECO's new hold buffers (``hold17xxx``, of about 340 that the
 ECO's hold repair inserted), near the queue at the north edge, in the
 chain and loop registers, and beside the output buffer banks. On R30's
 database the same step had cleared every marker, so it is not enough in
-general. That the markers keep their coordinates after the cells beside
-them have moved points at the guides that the incremental global route
-keeps for nets it does not see as changed, or at the hold buffers' own pin
-access, and neither has been checked yet. The top, both sign-off runs and
+general. The stopped database shows what lies at them. At (25.9, 177.1) um,
+for example, ``hold17555`` drives ``hold16969`` 0.49 um further along the
+same row, a chain of BUFx2 hold buffers, and both sit in the one routing
+cell row through which the older net ``net11547`` runs 9 um of M2 from the
+input buffer ``input69``; the two nets' M2 guides overlap in that row. So
+the markers come where the ECO's hold repair puts chains of small buffers
+under older long M2 wires, and moving the cells by a few sites leaves them
+in the same routing cells. Fewer, slower hold cells (the kit's delay cells,
+which the platform's list of cells not to use leaves out) or a hold margin
+reached before the final route would put fewer buffers there; neither has
+been tried. The top, both sign-off runs and
 the own checks of R31 were not run.
 
 Partition static drop
