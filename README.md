@@ -16,12 +16,13 @@ logic along the north edge with the codebook store's two SRAMs in its west
 third, and the 25 x 25 um keep-out in the north-east corner. The M8 and M9
 power mesh is left out of the picture.
 
-**Status.** The current RTL (commit 976911d and later) is not signed off.
-It changes the interleaver after the last sign-off: blocks are held unread
-until a run of 16 is ready, a stop drains exactly the blocks taken before
-CTRL.EN fell, and `out_ready` drives one flop. The layouts last signed off,
-the partition R21 and the top R28 (each a whole `signoff run` ending in
-SIGNOFF PASS), are of the earlier RTL (commit da35483). The one-command
+**Status.** The current design is not signed off. The top's RTL changed
+after its last sign-off (interleaver, commits 9b64b48 and e1abe88): blocks
+are held unread until a run of 16 is ready, a stop drains exactly the
+blocks taken before CTRL.EN fell, and `out_ready` drives one flop. The
+layouts last signed off, each by a whole `signoff run` ending in SIGNOFF
+PASS, are the partition R21 (its RTL is still the current one, but built by
+an earlier flow) and the top R28 (RTL of commit da35483). The one-command
 `make signoff` of commit 976911d (run R31) stopped in the partition's ECO,
 whose route left 119 markers beside the ECO's new hold buffers. The ECO of
 commit fa1d40f moves the cells beside such markers apart, which cleared the
@@ -92,11 +93,13 @@ Closed:
 
 Open (`signoff/pending` and below):
 
-- The current RTL is not signed off at either level, and `make signoff` has
-  not yet passed as one command. Its run at commit 976911d stopped in the
+- The current design is not signed off at either level, and `make signoff`
+  has not yet passed as one command. Its run at commit 976911d stopped in the
   partition's ECO: its routes leave 119 markers beside the ECO's new hold
   buffers, at the same places after the cells beside them have been moved
-  apart (R31). The cause has not been found.
+  apart (R31). They lie where the ECO's hold repair put chains of small
+  buffers under older long M2 wires; fewer, slower hold cells have not been
+  tried.
 - Flat timing has not been run on the current RTL. On R28 and R21 it missed
   hold by 2.7 ps on two paths into the west partition; the views now read
   those paths 1.8 ps worse than flat timing, so the top's repair sees them.
