@@ -392,6 +392,13 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Hold repair here may use the HB2, HB3 and HB4 delay cells, which the
+# platform's don't-use list bars with every *xp* cell. With buffers alone
+# R31's partition ECO strung chains of BUFx2 cells into rows already full
+# of long M2 wires and its route settled at 119 markers; on the same final
+# database with the delay cells freed, 450 cells were new or resized
+# (against 466) and the first route left 7 markers.
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # New cells and resized ones move; the rest stay where they were routed
