@@ -542,14 +542,75 @@ more than the tenth word's 12 amplitudes, as in a block that reaches its
 room after 30 codewords "010" (+1 each) and is uniform from bit 90. A last
 window that also completes the ninth word adds a cycle, and a block that
 maps to fewer than 300 amplitudes adds a cycle for each word that the packer
-completes with zeros after the last window. A later block also
-waits for the run that carries it (see Output interleaver), so its latency
-depends on the input.
+completes with zeros after the last window.
 
-``make check-latency`` measures both counts on the RTL, with the block above
-at the 570-bit codebook, and fails when either differs from the table. The
-top testbench checks the same counts in its runs ``test=workload`` (570
-bits) and ``test=uniform`` (600 bits).
+A stop leaves the codebook registers loaded, so the first block after a stop
+skips the codebook load and leaves after 54 cycles at 570 bits and 55 at 600
+bits.
+
+The table holds for the first block only. Every later block also waits for
+its run (see Output interleaver), and at full input rate for the blocks
+queued ahead of it in its partition. Counting blocks from the core reset or
+the stop, block 16j + m (m = 1 to 16) leaves behind the last pair of block
+16j, in the run that starts once blocks 16j to 16j + 15 are finished. The
+last of them to finish is block 16j + 15, in partition 3. The run's first
+beat holds the last pair of block 16j and the first amplitudes of block
+16j + 1. The FEC encoder takes it 30 cycles after the last window of block
+16j + 15, which is the 29 cycles of the table's last five rows and one more
+for the interleaver's run permission, a flop on the block counts of all four
+partitions. The run then sends a beat every cycle. The first amplitude of
+block 16j + m is amplitude 300m of the 16 blocks from block 16j on, so it
+leaves floor(300m/64) - 4 cycles after the run's first beat. Block 16j + 16
+follows without a gap, because its partition finished it earlier.
+
+With the framer valid in every cycle, blocks reach every partition at least
+as fast as it maps them, so each partition maps its blocks back to back from
+its first one, T cycles a block. Block 16j + 15 is the (4j + 4)th block of
+partition 3, so its last window is at F + 4(j + 1)T - 1, where F is the
+cycle of partition 3's first window. All cycles count from the first input
+beat after the reset or the stop. After a stop, F lies 5 cycles after the
+first beat of block 3 (the table's first three rows, the feed and the first
+window). After a core reset every partition first loads its codebook.
+Partition 0's first window is at cycle 27, as in the table, and the loader
+serves the other partitions one after the other, 19 cycles apart (18 cycles
+in its load state and one idle cycle in which it takes the next request).
+Partition 3 therefore starts at 27 + 3 x 19 = 84.
+
+=================================================  ========  ========
+term                                               570 bits  600 bits
+=================================================  ========  ========
+T, cycles a block in a partition                   21        22
+F after a core reset, from the first input beat    84        84
+F after a stop, from block 3's first input beat    5         5
+run's first beat after its last block's last       30        30
+window
+=================================================  ========  ========
+
+Block 16j + m thus leaves at F + 4(j + 1)T + 25 + floor(300m/64), and its
+latency is that cycle less the one at which its first input beat was taken.
+For example, at 570 bits after a core reset block 15's last window is at
+84 + 4 x 21 - 1 = 167 and the run's first beat is taken at 197. Block 1's
+first beat was taken at cycle 4, so its latency is 193 cycles, against 76
+for block 0.
+
+When a block's first beat is taken depends on the flow control. At 570 bits
+the distributor takes a beat in almost every cycle, 16 blocks in 72 cycles,
+while the partitions map 16 blocks in 84. The blocks queue up and the
+latency grows by about 12 cycles a run, until each queue holds about 12
+blocks (its 16 tags less the reserve of 4) and stops the input. From then
+on the input follows the partitions and the latency settles, a few cycles
+apart for the two starts, because the partitions keep the offsets at which
+they started. At 600 bits the distributor itself takes 16 blocks in 88
+cycles (75 beats), which is exactly the partitions' pace. The latency then
+repeats every 16 blocks from the start, longest for block 16j + 1 and
+shortest for block 16j + 16, and the backlog that the start leaves never
+drains. After a core reset partition 3 starts 63 cycles later than after a
+stop (84 against 16 + 5), and every later block keeps those cycles.
+
+``make check-latency`` measures both first-block counts on the RTL, with
+the block above at the 570-bit codebook, and fails when either differs from
+the table. The top testbench checks the same counts in its runs
+``test=workload`` (570 bits) and ``test=uniform`` (600 bits).
 
 Resets
 ------
