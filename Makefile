@@ -138,9 +138,11 @@ own_netlists = $$(for level in $(OWN_LEVELS); do scripts/own_netlist.sh $$level 
 must_fail = mkdir -p $(OWN_DIR); ! $(2) 2>&1 | tee $(OWN_DIR)/$@.out && grep -qF -- $(1) $(OWN_DIR)/$@.out
 
 .PHONY: own-checks check-scan check-scan-fault check-four-state check-four-state-netlist check-four-state-fault \
-  check-reserve check-reserve-fault check-latency check-latency-fault check-cells check-cells-fault check-routed check-routed-fault
+  check-reserve check-reserve-fault check-latency check-latency-fault check-block-latency check-block-latency-fault \
+  check-cells check-cells-fault check-routed check-routed-fault
 
-own-checks: check-scan check-four-state check-four-state-netlist check-reserve check-latency check-cells check-routed
+own-checks: check-scan check-four-state check-four-state-netlist check-reserve check-latency check-block-latency check-cells \
+  check-routed
 
 check-scan:
 	python3 scripts/scan_shift.py $(own_netlists) --work $(OWN_DIR)/scan_$(LEVEL)_$(OWN_STAGE)
@@ -178,6 +180,16 @@ check-latency-fault:
 	$(call must_fail,'reads above the limit',python3 scripts/latency.py --replace rtl/pcdm_top.sv=$(OWN_DIR)/latency_fault/pcdm_top.sv \
 	  --work $(OWN_DIR)/latency_fault)
 	grep -qE 'min 7, max ([89]|[1-9][0-9]+) cycles' $(OWN_DIR)/$@.out
+
+check-block-latency:
+	python3 scripts/latency.py --blocks
+
+check-block-latency-fault:
+	mkdir -p $(OWN_DIR)/block_latency_fault
+	python3 tests/cases/block_latency_fault.py rtl/pcdm_interleaver.sv $(OWN_DIR)/block_latency_fault/pcdm_interleaver.sv
+	$(call must_fail,'MISS block 1 at 570 bits after a core reset',python3 scripts/latency.py --blocks \
+	  --replace rtl/pcdm_interleaver.sv=$(OWN_DIR)/block_latency_fault/pcdm_interleaver.sv --work $(OWN_DIR)/block_latency_fault)
+	grep -qF '570 bits after a core reset: block 0 76 cycles (derived 76)' $(OWN_DIR)/$@.out
 
 check-cells:
 	python3 scripts/check_cells.py $(foreach level,pcdm_matcher pcdm_top,$(level)/synth=build/$(level)/1_synth.v) \

@@ -607,9 +607,11 @@ shortest for block 16j + 16, and the backlog that the start leaves never
 drains. After a core reset partition 3 starts 63 cycles later than after a
 stop (84 against 16 + 5), and every later block keeps those cycles.
 
-``make check-latency`` measures both first-block counts on the RTL, with
-the block above at the 570-bit codebook, and fails when either differs from
-the table. The top testbench checks the same counts in its runs
+``make check-block-latency`` runs 512 blocks at full rate at each codebook,
+once from a core reset and once from a stop, with the blocks above at 570
+bits and ``out_ready`` high. It fails when any block's latency differs from
+the derivation, or when the last 64 blocks do not repeat the range of the 64
+before them. The top testbench checks the first block's counts in its runs
 ``test=workload`` (570 bits) and ``test=uniform`` (600 bits).
 
 Resets
