@@ -68,6 +68,8 @@ step reserve make check-reserve
 step reserve_fault make check-reserve-fault
 step latency make check-latency
 step latency_fault make check-latency-fault
+step block_latency make check-block-latency
+step block_latency_fault make check-block-latency-fault
 
 wait "$flow"
 cat build/ci/flow_steps.txt

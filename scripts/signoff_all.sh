@@ -30,6 +30,7 @@ own_checks() {
   step four_state_netlist_matcher make check-four-state-netlist LEVEL=pcdm_matcher OWN_STAGE=final || own_failed=1
   step four_state_netlist_top make check-four-state-netlist LEVEL=pcdm_top OWN_STAGE=final || own_failed=1
   step latency make check-latency || own_failed=1
+  step block_latency make check-block-latency || own_failed=1
   step reserve make check-reserve || own_failed=1
   step cells make check-cells LEVEL=pcdm_top OWN_STAGE=final || own_failed=1
   step routed_matcher make check-routed LEVEL=pcdm_matcher || own_failed=1
