@@ -607,6 +607,20 @@ shortest for block 16j + 16, and the backlog that the start leaves never
 drains. After a core reset partition 3 starts 63 cycles later than after a
 stop (84 against 16 + 5), and every later block keeps those cycles.
 
+The block latency check at commit 15cc9ec gives these latencies in cycles,
+and every one of its 2,048 blocks equals the derivation. At 570 bits the
+latency stops growing after about 256 blocks from a core reset and 384 from
+a stop.
+
+==========  ==========  =======  ==============  =================
+codebook    start       block 0  blocks 1 to 16  blocks 448 to 511
+==========  ==========  =======  ==============  =================
+570 bits    core reset  76       193 to 196      361 to 370
+570 bits    stop        54       127 to 130      357 to 367
+600 bits    core reset  77       184 to 196      184 to 196
+600 bits    stop        55       121 to 133      121 to 133
+==========  ==========  =======  ==============  =================
+
 ``make check-block-latency`` runs 512 blocks at full rate at each codebook,
 once from a core reset and once from a stop, with the blocks above at 570
 bits and ``out_ready`` high. It fails when any block's latency differs from
@@ -888,12 +902,16 @@ project's own checks at the commits named.
   59,893, and every codebook of 480 bits or fewer runs at the FEC bus's
   64,000, so the engine's own cycles a block at the 16-QAM codebooks are not
   visible at the ports (bench ``test=codebooks``, commit 3cf62ce).
-- Block latency, first input beat to first output beat after a core reset:
-  76 cycles at the 570-bit codebook and 77 at the 600-bit codebook, as
-  derived in Block latency (latency check, commit 4925533).
+- Block latency, first input beat to first amplitude at full rate: 76
+  cycles at the 570-bit codebook and 77 at the 600-bit codebook for the first
+  block after a core reset, 54 and 55 after a stop, and 361 to 370 and 184
+  to 196 for later blocks in the steady state after a core reset. Every
+  block of 512 equals the derivation in Block latency (block latency check,
+  commit 15cc9ec).
 - Output buffer read to ``out_data``: 5 to 6 cycles over 13,935 reads in 37
   runs of sparse, bursty, start-stop and full-rate input at the 90-bit,
-  570-bit and 600-bit codebooks (latency check, commit 2736e42).
+  570-bit and 600-bit codebooks (latency check, commits 2736e42 and
+  15cc9ec).
 - Cells: 63,934 a partition (R21 and R29, unchanged RTL) and 33,119 at the
   top (commit 976911d), against the estimates of 24,000 and 12,000. Size
   gives the split by unit.
