@@ -2,61 +2,141 @@ Integration notes
 =================
 
 Alchiba-DM is handed to chip integration as one hard block, ``pcdm_top``,
-with its four matcher partitions already placed and routed inside it. The
-chip carries eight copies. The ports, formats and registers are defined in
-the Interface document, and the design and its budgets in the specification.
-This page lists what the chip has to provide around the block.
+with its four matcher partitions placed and routed inside it. The chip
+carries eight copies. The ports, formats and registers are defined in the
+Interface document, and the design and its budgets in the specification.
+This page gives what the chip has to provide around the block and what the
+block assumes of it.
 
-Hand-off views
---------------
+The current RTL is not signed off. The layouts last signed off are the
+partition of run R21 and the top of run R28, which carries an earlier
+version of the output interleaver. Every figure below names the run it
+comes from. Figures that rest on the SRAM's typical-only timing view or on
+the partition's abstract are marked as estimates.
 
-The Makefile builds these views from a clean checkout, the LEF and the
-Liberty files with ``make views LEVEL=pcdm_top``. None of them is kept in the
-repository.
+Outline and pins
+----------------
 
-===============  ==========================================================
-view             contents
-===============  ==========================================================
-GDS              the routed top with the partitions and SRAMs merged in
-LEF              outline, pins and obstructions, with the keep-out left
-                 open on M1 to M5
-Liberty          one file per corner (SS, TT and FF), each written in a
-                 session with that corner alone
-netlist          the final Verilog netlist of the top and the partition
-SPEF             parasitics of the top and the partition, one per corner
-SDC              the ``func`` and ``shift`` constraints of the top
-===============  ==========================================================
+================  =================  =================  ===========  ====
+level             die (um)           core (um)          area (um2)   run
+================  =================  =================  ===========  ====
+``pcdm_top``      524.88 x 225.18    522.72 x 223.02    118,192      R28
+``pcdm_matcher``  123.12 x 182.52    120.96 x 180.36    22,472       R21
+================  =================  =================  ===========  ====
 
-The fakeram7_128x64 has a typical timing view only, which is used at all
-corners with a 10% derate. Timing figures on SRAM paths, in the Liberty views
-too, are therefore estimates. The Liberty views are written without a
-driving cell on the clock port, so the chip's own clock buffer is not
-counted twice.
+Both dies have their origin at the south-west corner. The top holds the
+four partitions unrotated in a row along its south edge, ``u_matcher0`` to
+``u_matcher3`` from west to east at x = 1.104, 134.208, 267.312 and
+400.416 um and y = 1.08 um, with channels of 9.98 um between them (R28).
+Its own logic fills a strip 40.5 um tall along the north edge.
 
-Clocks and resets
------------------
+Every signal pin is a rectangle 24 nm wide and 84 nm deep at the die edge.
+The pins of one group stand 96 nm apart (two tracks) in the order listed,
+buses from bit 0 upwards, which is west to east on the north edge and south
+to north on the west and east edges. The floorplan scripts give each group a
+stretch of its edge, and the placer puts the group at the end of that
+stretch nearest its logic, so positions can move a little from one netlist
+to the next.
 
-=============  ===================================================================
-pin            what the chip provides
-=============  ===================================================================
-``clk``        1.0 GHz in ``func``, 100 MHz in ``shift``, on the north edge
-``pclk``       100 MHz, asynchronous to ``clk``, in both modes
-``rst_n``      core reset, active low. Assertion may be asynchronous, and
-               ``clk`` must run while it is low (see the specification,
-               section Resets).
-``presetn``    APB reset, active low, with ``pclk`` running, as for ``rst_n``
-=============  ===================================================================
+Top pins (R28):
 
-The two resets are independent. Either can be asserted alone, and the
-specification gives what each does to the other domain. The block contains
-its own reset synchronizers, so the chip needs none.
+=====================================  =====  =====  ========================
+group, in order                        edge   layer  position (um)
+=====================================  =====  =====  ========================
+``in_data[0]`` to ``in_data[127]``,    west   M4     y = 192.540 to 204.924
+``in_ready``, ``in_valid``
+``out_data[0]`` to ``out_data[127]``,  east   M4     y = 184.668 to 197.052
+``out_ready``, ``out_valid``
+``apb_paddr``, ``apb_penable``,        north  M5     x = 149.532 to 157.404
+``apb_prdata``, ``apb_pready``,
+``apb_psel``, ``apb_pslverr``,
+``apb_pwdata``, ``apb_pwrite``,
+``pclk``, ``presetn``
+``rst_n``, ``scan_en``, ``scan_in``,   north  M5     x = 260.412 to 262.332
+``scan_out``, ``test_mode``
+``clk``                                north  M5     x = 262.428
+``VDD``, ``VSS``                       top    M9     straps over the whole die
+=====================================  =====  =====  ========================
+
+The framer pins stay within the strip's height on the west edge and the FEC
+pins below the keep-out on the east edge. The APB group stays within 5% to
+30% of the width and the control group within 45% to 55%.
+
+Partition pins (R21), all on the north edge at y = 182.52 um, which faces
+the top's strip:
+
+=====================================  =====  ========================
+group, in order                        layer  position (um)
+=====================================  =====  ========================
+``q_cb``, ``q_data``, ``q_ready``,     M5     x = 39.996 to 46.716
+``q_sob``, ``q_valid``
+``cb_addr``, ``cb_data``, ``cb_req``,  M5     x = 55.836 to 64.764
+``cb_req_cb``, ``cb_valid``,
+``rst_n``, ``scan_en``, ``scan_in``,
+``scan_out``, ``test_mode``
+``clk``                                M5     x = 61.548, inside the
+                                              ``cb_data`` run
+``ob_data``, ``ob_done``, ``ob_rd``,   M5     x = 84.444 to 98.940
+``st_busy``, ``st_cb_held``,
+``st_cb_tags``, ``st_cb_valid``
+``VDD``, ``VSS``                       M6     34 straps each across the
+                                              width, 5.4 um apart
+=====================================  =====  ========================
+
+Clocks
+------
+
+=============  ==========================  ==================================
+pin            where                       what the chip provides
+=============  ==========================  ==================================
+``clk``        top, north edge, M5, the    1.0 GHz in ``func``, 100 MHz in
+               middle of the edge          ``shift``
+``pclk``       top, north edge, M5, in     100 MHz in both modes,
+               the APB group               asynchronous to ``clk``
+=============  ==========================  ==================================
+
+Both clocks must run while their resets are low. The port budgets count
+from the mean clock arrival over the level's registers, so the chip's tree
+must treat ``clk`` and ``pclk`` as sinks with the insertion delays below,
+and balance its own flops on the framer, FEC and APB buses to the pin's
+arrival plus that delay. With a BUFx4_ASAP7_75t_R driving the pin, as in
+sign-off, the means are:
+
+===========================================  ========  ========  ========  ====
+registers                                    SS (ps)   TT (ps)   FF (ps)   run
+===========================================  ========  ========  ========  ====
+top registers on ``clk``                     419.5     313.0     253.2     R28
+top registers on ``pclk``                    199.5     144.8     114.6     R28
+partition registers on its ``clk``           313.9     229.6     183.0     R21
+===========================================  ========  ========  ========  ====
+
+Inside each partition the tree is built from its own clock pin. With a
+sharp edge at that pin, as the partition's views are written, its mean
+register latency at SS is 274.3 ps (R21). The views carry that figure, and
+the top's tree is balanced to it. Each partition's clock pin is driven from
+the top's ``clk`` port through a BUFx12 of its own, 2 um above the pin, and
+is not part of the top's tree. The top's own tree is delayed at its root by
+a chain of BUFx12 until the mean arrival at the top's registers equals the
+mean arrival at the partition pins plus the partition's 274.3 ps. The tree
+of R24, which R25 to R28 keep, took four such buffers. At placement its top
+registers read 433.2 ps against 159.0 + 274.3 = 433.3 ps at the partitions'
+registers (estimated parasitics).
+
+==================================  ==========  ===========  ========
+figure                              top         partition    runs
+==================================  ==========  ===========  ========
+clock skew at SS                    104 ps      62 ps        R28, R21
+port registers, farthest from mean  44.0 ps     41.5 ps      R28, R21
+worst clock slew at TT (limit 60)   51.7 ps     48.7 ps      R28, R21
+``clk`` pin capacitance             --          about 19 fF  R21
+==================================  ==========  ===========  ========
+
+The specification's timing budgets ask for each bus's port registers within
+30 ps of their mean. Sign-off's bar is 50 ps, and both levels pass that bar
+but not the 30 ps.
 
 Port timing
 -----------
-
-Budgets count from the mean clock arrival at the block's port registers, so
-the block's clock insertion delay is not part of them. The chip's logic must
-meet the outside share.
 
 =========  ======  ===================================  ===============
 bus        edge    ports                                outside share
@@ -69,31 +149,155 @@ APB        north   ``apb_*``                            4 ns
 scan       north   ``scan_in``, ``scan_out``            5 ns (shift)
 =========  ======  ===================================  ===============
 
-The scan ports are timed in ``shift`` at 100 MHz, chains 0 to 7 against
-``clk`` and chain 8 against ``pclk``. The minimum outside delay is 0 on
-every port. ``rst_n`` and ``presetn`` go only to synchronizers and have no
-timing relation to either clock. ``scan_en`` and ``test_mode`` must be
-static in ``func``.
+The chip's logic must meet the outside share. The scan ports are timed in
+``shift`` at 100 MHz, chains 0 to 7 against ``clk`` and chain 8 against
+``pclk``. The minimum outside delay is 0 on every port. ``rst_n`` and
+``presetn`` go only to synchronizers and have no timing relation to either
+clock. ``scan_en`` and ``test_mode`` must be held low in ``func``.
+
+The budgets are met with every input driven by a BUFx4_ASAP7_75t_R and every
+output loaded with 4 fF, at both levels. A weaker driver or a heavier load on
+the chip's side must be timed again with the block's netlist and
+parasitics.
+
+Views
+-----
+
+The flow writes each level's views under ``build/LEVEL/`` from the routed
+database after its ECO. None of them is kept in the repository.
+
+=============  ==============================================================
+view           files and contents
+=============  ==============================================================
+GDS            ``7_eco.gds`` of each level. The top's merges the partition's
+               GDS and the standard cells. The kit's GDS of the SRAM is an
+               empty cell, so the chip merges the real macro.
+database, DEF  ``7_eco.odb`` and ``7_eco.def``
+netlist        ``7_eco.v``, the top with the partitions as instances of
+               ``pcdm_matcher``
+SPEF           ``7_eco.spef``, one extraction used at every corner, because
+               the kit has one set of extraction rules
+LEF            the partition's abstract, ``views/pcdm_matcher.lef``, from
+               ``make views LEVEL=pcdm_matcher``
+Liberty        the partition's ``views/pcdm_matcher_slow.lib``,
+               ``_typical.lib`` and ``_fast.lib``, each written in an
+               OpenROAD session with that corner alone, and
+               ``views/pcdm_matcher_latency.txt`` with its mean register
+               latency at SS
+SDC            ``flow/constraints/pcdm_top.sdc`` and ``pcdm_matcher.sdc``,
+               one file for both modes, chosen by ``SIGNOFF_MODE``
+timing, IR     the sign-off reports under ``build/signoff/LEVEL/``
+=============  ==============================================================
+
+The top's own LEF and Liberty have not been written in any run. The view
+script was written for the partition, and for the top it would need three
+changes: ``pclk`` kept out of the input slew budget as ``clk`` is, no
+driving cell (the top's SDC sets one on every input, and the timing model
+would count it into every arc, the clock's too), and an abstract that opens
+the keep-out, since the abstract covers every layer that the level uses
+over the whole outline. Until then the chip team times the block from the
+netlist and SPEF.
+
+The SDC takes each port budget from the mean clock arrival through a helper
+of the sign-off installation (``at_mean_arrival``), which the chip team does
+not have. A stand-alone SDC with each port delay as a plain number against a
+register clock pin has not been written yet.
+
+==========  ===================  ==============================================
+corner      cells                used for
+==========  ===================  ==============================================
+slow        SS, 0.63 V, 100 C    setup, the partition's slow view, the top's
+                                 clock balance
+typical     TT, 0.70 V, 25 C     clock slew, power and static IR drop
+fast        FF, 0.77 V, 0 C      hold
+==========  ===================  ==============================================
+
+Every corner carries 5% derates on cells and nets, early and late. The
+fakeram7_128x64 has a typical view only (0.70 V, 25 C), read at every corner
+with 10% derates. Every timing figure on a path through an SRAM is therefore
+an estimate, in the partition's Liberty views as well.
+
+The partition's views assume the following at its pins.
+
+- No driving cell on any input, so the top's own clock buffer is not counted
+  twice, and a sharp edge at the clock pin in every view.
+- The slow view takes each data input at 150 ps of slew, because its setup
+  values are single numbers taken at the slew given to the pin. The typical
+  and fast views take a sharp edge, which is the worse case for hold.
+- Every data input carries a ``max_transition`` of 150 ps, which the top's
+  repair and sign-off keep.
+- Outputs are tables over 1.44 to 92.16 fF of load.
+- The setup and hold values carry the SDC's derates, and the typical and
+  fast views give each output its earliest clock-to-output. The views of
+  R21 that R28 was built on were written before this change.
 
 Power
 -----
 
-The supply nets are VDD and VSS, with pins on the M9 straps of the top's
-mesh. The block's static drop is at most 3% on each rail, 1% inside each
-partition and 2% at the top, taking 1.5 mW for each of the 14 SRAMs. That
-figure holds when the block is fed at bump sites on M9 with VDD and VSS
-alternating and each rail's bumps 50 um apart, each site a 16 um pad over the
-straps. Any drop in the chip's supply network comes on top of the
-block's 3%.
+The supply nets are VDD and VSS. The top's supply pins are its M9 straps,
+1.6 um wide with one strap of each net every 10.8 um, over the whole die.
+
+=====  ==========================  ===============================  ===========
+layer  partition                   top                              use
+=====  ==========================  ===============================  ===========
+M1     rails, 18 nm, 0.54 um       rails in the strip only          cell rows
+M2     rails, 18 nm, 0.54 um       rails in the strip only          cell rows
+M5     0.12 um, 5.4 um pitch       0.12 um, 5.4 um pitch            SRAM bars
+M6     0.288 um, 5.4 um pitch      0.288 um, 5.4 um pitch           partition
+                                                                    pins
+M7     --                          0.544 um, 10.8 um pitch          to the
+                                                                    partitions
+M8     --                          1.6 um, 10.8 um pitch            mesh
+M9     --                          1.6 um, 10.8 um pitch            top's pins
+=====  ==========================  ===============================  ===========
+
+The SRAMs' supply pins are M4 bars, reached from the M5 straps that cross
+them. The top's M7 straps reach the partitions' M6 pins.
+
+The static drop limit is 3% of the supply on each rail, shared because the
+drops of the two levels add.
+
+============  =======  ========================  ====
+level         share    static drop               run
+============  =======  ========================  ====
+partition     1%       0.78% (5.47 mV)           R21
+top           2%       1.64% (11.48 mV)          R28
+block         3%       2.42%                     R21, R28
+============  =======  ========================  ====
+
+These figures hold under the following assumptions, and they are estimates
+for the reasons given.
+
+- The drop is taken at the typical corner (0.70 V) at the power of the
+  bench's workload run: 29.1 mW a partition (R21) and 133.6 mW for the
+  whole block (R28).
+- Each 128x64 SRAM is taken at 1.5 mW, a figure from the statement of work,
+  not from a model of the macro.
+- The top's drop reaches the partitions' M6 pins, with each partition's
+  power taken from its own run, and the partition's own drop is added on
+  top of it.
+- The block is fed at bump sites on M9 with VDD and VSS alternating. Each
+  rail's sites lie on a 50 um grid starting 12.5 um from the south-west
+  corner, VSS offset from VDD by 25 um in both directions. Each site is a
+  16 um pad whose current enters the M9 straps of its net under the pad at
+  points 4 um apart: 55 VDD sites with 400 points and 40 VSS sites with 300
+  points (``make bumps``). R18, with half the M8 and M9 straps and fewer
+  feed points, dropped 2.42% on VSS, so the chip's bumps must be at least
+  as dense as this.
+
+Any drop in the chip's own supply network comes on top of the block's 3%.
 
 Keep-out
 --------
 
-The north-east corner of the block has a 25 x 25 um keep-out for the chip's
-thermal monitor. It holds no cells of the block and no routing on M1 to M5.
-The block may route M6 and M7 over it, and the M8 and M9 mesh crosses it.
-The monitor's wiring must leave through the north or east edge of that
-corner, since the block surrounds it on the other two sides.
+The north-east corner of the block, x = 499.88 to 524.88 um and y = 200.18
+to 225.18 um (R28), is a 25 x 25 um keep-out for the chip's thermal monitor.
+It has a placement blockage and routing obstructions on M1 to M5, and the
+cell rows stop at its west edge. In R28 no signal wire of the block crosses
+it. The block's supply straps on M6 to M9 do, and the block may route
+signals on M6 and M7 over it. The monitor's own wiring on M1 to M5 must
+leave through the north or east edge of the corner, since the block
+surrounds it on the other two sides. The FEC pins end 3.1 um below it.
 
 Scan
 ----
@@ -101,24 +305,86 @@ Scan
 The block is full scan, with every flop on a chain and every clock gate
 forced open by ``test_mode``.
 
-==============  =========================================================
+==============  ============================================================
 port            use
-==============  =========================================================
+==============  ============================================================
 ``scan_en``     shift enable. It also holds the SRAMs disabled.
 ``test_mode``   forces the clock gates open, high through all scan test
 ``scan_in``     nine chain inputs
 ``scan_out``    nine chain outputs
-==============  =========================================================
+==============  ============================================================
 
-Chains 0 to 7 are in the ``clk`` domain. Chain i runs through chain i of
-``u_matcher0`` to ``u_matcher3`` in turn, with some of the top's flops
-linked in. Chain 8 holds the ``pclk`` flops alone, so no chain crosses
-between the clocks. Both clocks shift at 100 MHz. The ASAP7 scan flop has an
-inverted output only, so the pattern tools must take the order and polarity
-of each chain from the final netlist. The SRAMs are not on the chains and
-have no built-in self test. The codebook store can be tested through APB
-(``CB_CMD`` write and read), and the queues and output buffers only through
-traffic.
+Both clocks shift at 100 MHz. Chains 0 to 7 are in the ``clk`` domain and
+chain 8 holds the ``pclk`` flops alone, so no chain crosses between the
+clocks. Core chain i runs from ``scan_in[i]`` through chain i of
+``u_matcher0`` to ``u_matcher3`` in turn and then through a share of the
+top's ``clk`` flops to ``scan_out[i]``.
+
+======  ======  =============================================  ======  ====
+chain   clock   elements                                       flops   run
+======  ======  =============================================  ======  ====
+0 to 3  clk     4 x 1,246 partition flops, 492 top flops       5,476   R28
+4       clk     4 x 1,246 partition flops, 494 top flops       5,478   R28
+5       clk     4 x 1,246 partition flops, 493 top flops       5,477   R28
+6       clk     4 x 1,246 partition flops, 492 top flops       5,476   R28
+7       clk     4 x 1,244 partition flops, 491 top flops       5,467   R28
+8       pclk    500 top flops                                  500     R28
+======  ======  =============================================  ======  ====
+
+That is 44,302 flops, of which 9,966 in each partition (R21) and 4,438 at
+the top (R28). The chains are stitched by location after placement, so
+their order follows the layout and is read from the final netlist. A
+synchronizer's second stage always follows its first, and no chain ends on
+a first stage. The kit's scan flop has an inverted output only, so the
+pattern tools must also take each element's polarity from the netlist. The
+scan shift check passed through all nine chains of R28 in 5,778 cycles. The
+SRAMs are not on the chains and have no built-in self test. The codebook
+store can be tested through APB (``CB_CMD`` write and read), and the queues
+and output buffers only through traffic.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously at the pins and released
+through the block's own synchronizers, so the chip needs none. Release
+reaches the top's logic two edges of its clock after the pin and the
+partitions one edge later.
+
+At power-up:
+
+1. Start ``clk`` and ``pclk``. The block's flops have no asynchronous reset,
+   so a reset takes effect only with its clock running.
+2. Assert ``presetn`` and ``rst_n``.
+3. Hold each low for at least eight cycles of its own clock, and keep
+   ``rst_n`` low until ``presetn`` has been low for at least three ``pclk``
+   cycles. The APB side's handshake flops take their reset values only at
+   the third ``pclk`` edge, and a core released earlier would sample them
+   before they hold a value.
+4. Release them in either order.
+5. Poll ``CORE`` until ``READY`` is set before starting traffic.
+
+Either reset can later be asserted alone, with the same eight-cycle minimum.
+
+==========  ==================================================================
+reset       effect
+==========  ==================================================================
+core alone  Every block in the core is dropped, and ``in_ready`` and
+            ``out_valid`` are low from the third ``clk`` edge after ``rst_n``
+            falls. Block counters and the partitions' codebooks are cleared,
+            a pending arming is cancelled and ``RATE`` is kept. The APB
+            registers keep their values, and accesses that need the core
+            complete at once with ``apb_pslverr``. After release the
+            configuration is copied in again, and ``in_ready`` rises only
+            once ``CORE.READY`` is set. The first block starts a new output
+            beat.
+APB alone   The APB registers return to their reset values and ``apb_pready``
+            is low. The core keeps running. After release the APB side first
+            sends ``CTRL.EN = 0``, so the core finishes the blocks it has
+            taken and stops. It keeps its copies of ``RATE`` and the headers
+            until they are written again.
+both        The two effects together. The codebook store keeps its contents
+            through either reset.
+==========  ==================================================================
 
 Codebook programming
 --------------------
@@ -151,18 +417,46 @@ read as their defaults while the core still holds the old headers, so write
 them again before setting ``CTRL.EN``.
 
 Clearing ``CTRL.EN`` stops the input at the next block boundary. The blocks
-already taken still reach ``out_data``, and the beat that holds the tail of
-the last one is sent with zero fill once the core has been empty for 15
-cycles. The FEC encoder must expect that fill. When ``CTRL.EN`` is set again
-the next block starts at amplitude 0 of a new beat.
+already taken still reach ``out_data``. Once the distributor is idle and
+every block it started has finished for 16 cycles, the blocks held are sent
+and the beat that holds the tail of the last one is completed with zero
+amplitudes, which the FEC encoder must expect. The block takes no input
+until that stop has ended, even if ``CTRL.EN`` is set again, and the next
+block then starts at amplitude 0 of a new beat.
 
-Not yet signed off
-------------------
+While ``CTRL.EN`` is set, blocks leave in runs of 16, so up to 4,244
+amplitudes can wait inside the block while the framer is slower than a run
+or stopped. They leave when the input brings the rest of the run or when
+``CTRL.EN`` is cleared.
 
-The block is not signed off. Both levels are synthesized and placed, and the
-partition's LEF and Liberty views are written from the placed database with
-estimated parasitics, for the top's placement. The clock trees, routing, GDS,
-final netlists, SPEF and the top's own views do not exist yet, so the table
-above describes what the Makefile will build, not what it builds today. The
-open items stand in the project's pending list, and the README's table of
-targets gives the measured results and the run behind each.
+Open limitations
+----------------
+
+- The current RTL is not signed off at either level. R21 and R28 are signed
+  off, R28 with the interleaver before its last change. The one-command
+  build of the current RTL (R31) stopped in the partition's ECO with 119
+  routing markers beside its new hold buffers.
+- Flat timing of both levels together has not been run on the current RTL.
+  On R28 with R21 in every slot it missed hold at FF by 2.7 ps on two paths
+  from the distributor's lane 0 into ``u_matcher0``'s ``q_data`` inputs,
+  which the top alone, through the partition's fast view, read at +10.3 ps.
+  The views now carry the derates that hid this, and through them that
+  path reads -4.5 ps, an estimate on the side of safety.
+- The partition's views are 11 to 14 ps optimistic against flat timing for
+  setup at its outputs, because they leave out the partition's own output
+  wire against the top's load, and up to 12.5 ps pessimistic at its inputs,
+  because they assume no data slew (R28 against its flat timing).
+- A legal codebook whose shortest prefix has one bit can fall below 50
+  amplitudes a cycle. The 64-QAM codebook with the prefixes "0", "10" and
+  "11" at B = 450 gives about 38,100 amplitudes per 1,000 cycles by a model
+  of the specification (design review AR-1). No codebook of the project is
+  affected, and the lowest of the 16 measured is 54,545 (bench
+  ``test=codebooks`` at commit 3cf62ce). Software must not load such a codebook where the
+  full rate is needed. Runs at the 90-bit and the limits codebook are not
+  yet written (AR-2).
+- Held blocks have no latency bound of their own while the input is slower
+  than a run of 16 blocks.
+- Flat timing in ``shift`` leaves out the registers behind clock gates
+  whose test enable is held at 1, which OpenSTA does not clock.
+- The top's LEF and Liberty and a stand-alone SDC are not yet part of the
+  hand-off (Views).
