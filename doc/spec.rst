@@ -698,85 +698,282 @@ the estimate.
 Floorplan
 ---------
 
+The floorplan and power grid are written as scripts that find the SRAMs,
+partitions and ports by query and derive the outlines from the netlist.
+Settings below are those of the scripts. Measured figures name their run,
+R21 for the partition and R28 for the top, the last layouts signed off.
+
 Outlines
 ~~~~~~~~
 
-The outlines are estimated from 0.14 um2 a cell, 48% utilization with the
-macros counted as used area, and fakeram7_128x64 at 16.72 x 21.6 um
-(361 um2). The floorplan script derives them again from the synthesized
-area.
+The plan sized the partition from the estimate of 24,000 cells at 0.14 um2
+a cell, which gave about 79 x 118 um. Synthesis gives 2.7 times as many
+cells (Size), so the floorplan script takes the area of the netlist instead,
+once the synthesis buffers are removed and every flop is swapped for its
+scan twin, with the three SRAMs (16.72 x 21.6 um, 361 um2 each) counted as
+used area.
 
-=============================  =================  =================
-partition                      24,000 cells       30,000 cells
-=============================  =================  =================
-cell area                      3,360 um2          4,200 um2
-three SRAMs                    1,083 um2          1,083 um2
-core at 48%                    9,257 um2          11,006 um2
-outline at 1:1.5 (portrait)    79 x 118 um        86 x 129 um
-=============================  =================  =================
+===========================================  ======================
+partition outline                            R21
+===========================================  ======================
+cells and SRAMs at the floorplan             9,504 um2
+grown by 10% for repair buffers and taps     10,454 um2
+core at 48% utilization                      21,780 um2
+core at 1:1.5, width and height rounded      120.96 x 180.36 um
+up to 0.54 um
+die with 1.08 um on each side                123.12 x 182.52 um
+===========================================  ======================
 
-The four partitions stand in a row along the south edge of the top with
-plain channels of 10 um between them (12 um at most), which is
-4 x 79 + 3 x 10 = 346 um. A strip about 40 um tall along the north edge holds
-all top logic. The top is then about 160 um tall, and its 2.3:1 aspect makes
-it about 370 um wide, which leaves 12 um at each end of the row. With
-30,000-cell partitions the same rule gives about 398 x 171 um.
+The 0.54 um step is two rows and ten sites, and the margin is four rows.
+Placement, the tree and repair brought the cells and SRAMs to 10,669 um2,
+12% more than at the floorplan where 10% was allowed, and the routed
+partition stands at 49.3% (R21), inside the floorplan check's 48% plus or
+minus 3 points. The die is 22,472 um2 at 1:1.48, against the specification's
+limit of 23,000 um2.
 
-The strip is sized by the aspect more than by its logic. The top's 12,000
-cells and two SRAMs need about 2,400 um2, or 5,000 um2 at 48%, against some
-14,000 um2 in the strip, and the rest carries the buses. At its middle the
-strip carries about 520 east-west wires (``q_`` of two partitions, ``ob_`` of
-two, ``cb_`` and ``st_``). Its 40 um hold 833 tracks on M4 and 625 on M6, so
-the buses use about a third of those two layers.
+The top is built around the partition's abstract. Its core is four
+partitions and three channels of 10 um in width (4 x 123.12 + 3 x 10 =
+522.48 um) and the partition's height and a 40 um strip in height
+(222.52 um), each rounded up to 0.54 um. With the same 1.08 um margin the
+die is 524.88 x 225.18 um (R28), 2.33:1 and 118,192 um2 against the limit of
+121,000 um2. The channels are 9.98 um as placed, because ``place_macro``
+moves each partition by 24 nm so that its M5 pins lie on the top's M5
+tracks. The plan's 12 um at each end of the row is gone, since the row sets
+the width.
+
+The strip is 40.5 um tall as built and is sized by the aspect and the buses
+more than by its logic. Its rows outside the SRAMs and the keep-out hold
+about 19,900 um2, of which the top's cells take 4,592 um2 (R28). At its
+middle it carries about 520 east-west wires (``q_`` of two partitions,
+``ob_`` of two, ``cb_`` and ``st_``) over 843 tracks on M4 and 632 on M6.
+R28 routed 128,614 um on M4, 66,037 um on M6 and 235 um on M7.
 
 Partition
 ~~~~~~~~~
 
-All partition signal pins are on the north edge, on M5: ``q_`` on the west
-half, ``cb_``, ``clk``, ``rst_n`` and the test pins in the middle, and
-``ob_`` and ``st_`` on the east half. That is about 320 pins on 79 um, one
-every 250 nm against an M5 pitch of 48 nm. The queue SRAM sits at the
-north-west corner, mirrored so that its pins face east. The two output
-buffer banks are stacked at the north-east corner with their pins facing
-west. The engine fills the core below them. Signals route on M1 to M6. The
-grid is M1 and M2 rails with M5 and M6 straps, the SRAMs' M4 supply bars are
-reached from the M5 straps, and the supply pins are on M6.
+Each SRAM stands at the top of the core with its origin on the M4 pitch, so
+every SRAM pin lies on an M4 track.
+
+==================  ===================  ===========  ==========
+SRAM                lower left (um)      orientation  pins face
+==================  ===================  ===========  ==========
+input queue         1.080, 159.840       MY           east
+output buffer even  105.300, 159.840     R0           west
+output buffer odd   105.300, 137.088     R0           west
+==================  ===================  ===========  ==========
+
+The odd bank stands 1.152 um (24 M4 tracks) below the even one. Abutted, the
+even bank's lowest read-data pin had no M4 exit past the odd bank's edge and
+left one spacing marker in R17 and R20. The gap lies inside the 2 um halo
+that the taps keep around each SRAM, so it costs no row. Taps stand every
+25 um and at both ends of every row. The engine fills the core below and
+between the SRAMs.
+
+Every signal pin is on the north edge, on M5, in three groups that keep
+their bit order: ``q_`` within 4% to 38% of the width, ``cb_``, ``rst_n``
+and the test pins within 40% to 60%, and ``ob_`` and ``st_`` within 62% to
+96%. The clock pin is placed first, at the middle of the edge. The placer
+puts each group at the end of its stretch nearest its logic, two M5 tracks
+(96 nm) apart, so the 318 pins take 6.7, 8.9 and 14.5 um of the edge (R21),
+and the clock pin falls inside the ``cb_data`` run. The integration notes
+list their positions.
+
+Signals route on M2 to M6 and the clock on M4 to M6. R21 used M3 most
+(187,125 um), then M2 (91,599 um), M4 (66,913 um), M5 (55,107 um) and M6
+(3,920 um).
 
 Top
 ~~~
 
-The distributor and the framer pins are at the west end of the strip. The
-codebook store SRAMs, the loader and the APB block are in its west third,
-with the APB pins on the north edge. The interleaver is at the east end, next
-to the 25 x 25 um keep-out in the north-east corner, and the FEC pins are on
-the east edge below the keep-out. ``clk`` enters at the middle of the north
-edge, and the other control and test pins are on the north edge as well.
-The ``q_`` and ``ob_`` buses run east and west in the strip, so no wire
-crosses the row or enters a channel. Signals route on M1 to M7, and M8 and
-M9 carry a power mesh that drops to the partitions' M6 pins.
+``u_matcher0`` to ``u_matcher3`` stand unrotated from west to east along the
+south edge of the core at x = 1.104, 134.208, 267.312 and 400.416 um
+(R28). The buses reach them from the strip above, so no wire crosses the row
+or runs in a channel. Rows exist only in the strip, so no tap or rail is
+left in a channel.
 
-The keep-out holds the chip's thermal monitor, with a placement blockage and
-routing blockages on M1 to M5. It crowds the interleaver, the top's busiest
-unit, against the east edge, so that placement is checked early.
+The two codebook store banks sit back to back at the top of the strip,
+centred on the middle of its west third (x = 88.2 um). The even bank is
+unrotated at (71.442, 202.464) um with its pins facing west to the loader
+and the APB block, and the odd bank is mirrored at (88.162, 202.464) um
+with its pins facing east (R28).
+
+The keep-out for the chip's thermal monitor is the 25 x 25 um north-east
+corner of the die, with a placement blockage and routing obstructions on M1
+to M5, and the rows in it are cut short at its west edge. It crowds the
+interleaver, the top's busiest unit, against the east edge. In R28 no signal
+wire crosses it, and the supply straps on M6 to M9 do.
+
+The framer pins are on the west edge within the strip's height, and the FEC
+pins on the east edge between the strip's foot and the keep-out, both on
+M4. The APB pins, with ``pclk`` and ``presetn``, are on the north edge
+within 5% to 30% of the width, and ``clk`` at the middle of the north edge
+with ``rst_n`` and the test pins within 45% to 55%, all on M5. Signals route
+on M2 to M7 and the clock on M4 to M7.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The static drop limit is 3% of the supply on each rail, with 1.5 mW taken for
-each 128x64 macro. The drops of the two levels add, so the limit is split
-as 1% inside a partition and 2% at the top. The top is fed at bump sites on
-M9, VDD and VSS alternating, with each rail's bumps 50 um apart. Each site is
-given to sign-off as the source points on the M9 straps under a 16 um pad.
+======  ===================  =============  ======  =========  =========
+layer   width (um)           spacing (um)   pitch   partition  top
+======  ===================  =============  ======  =========  =========
+M1, M2  0.018, on the rows   --             0.54    yes        strip
+M5      0.12                 0.072          5.4     yes        yes
+M6      0.288                0.096          5.4     pins       yes
+M7      0.544                0.192          10.8    --         yes
+M8      1.6                  0.8            10.8    --         yes
+M9      1.6                  0.8            10.8    --         pins
+======  ===================  =============  ======  =========  =========
+
+The pitch is that of one VDD and VSS pair. The SRAMs' supply pins are M4
+bars, reached from the M5 straps that cross them within a 2 um halo. The
+top's M7 straps reach the partitions' M6 pins over each partition. The cut
+pitch of the M6 to M7 vias is set to 0.34 by 0.08 um and that of the M8 to
+M9 vias to 0.114 um, because pdngen's own pitch broke the deck's cut
+spacing.
+
+The M5 and M6 pitch of 5.4 um is 20 rows, so no cell sits more than 2.7 um
+of M1 and M2 rail from a via stack to the straps. A pair takes 0.312 um of
+each 5.4 um on M5, about 7 of 112 tracks, and 0.672 um on M6, 11 of 84
+tracks. M6 is the partition's supply pin layer and carries little signal
+there (3,920 um in R21). At the top, M8 and M9 stand at the M7 pitch of
+10.8 um, half that of the first top grid, because the thin M9 (0.4 ohm a
+square) has to spread each bump's current. With one strap of each net every
+21.6 um the top dropped 2.42% on VSS (R18) against its 2% share, and at
+10.8 um 1.64% (R28).
+
+The static drop limit is 3% of the supply on each rail, with 1.5 mW taken
+for each 128x64 macro. The drops of the two levels add, so the limit is
+split as 1% inside a partition and 2% at the top. The top is fed at bump
+sites on M9, VDD and VSS alternating. Each rail's sites lie on a 50 um grid
+starting 12.5 um from the south-west corner, VSS offset by 25 um in both
+directions. Each site is given to sign-off as points 4 um apart on the M9
+straps of its net under a 16 um pad, which ``make bumps`` writes from the
+top's grid: 400 points on 55 VDD sites and 300 on 40 VSS sites.
+
+The drop is 0.78% (5.47 mV) in the partition (R21) and 1.64% (11.48 mV) at
+the top (R28), 2.42% in all. Both are estimates, because they rest on the
+1.5 mW for each SRAM, and the top's rests on the partitions' abstracts fed
+at their M6 pins. The partition's worst point is one cell, the clock leaf
+buffer ``clkbuf_leaf_31_clk_regs`` that drives both output buffer SRAMs'
+clocks. It sits on a 4.5 um stretch of rail between the last M5 strap with
+rail vias and the banks' halo, fed from its west end only (R21). A strap
+pair just inside each bank's halo would feed that stretch from both ends.
+It has not been added, since the drop is inside the partition's 1%.
 
 Clock
 ~~~~~
 
-The top's tree drives the four partition clock pins and the top's flops
-and SRAMs. Inside a partition the insertion target is 200 ps at the slow
-corner. The top's flops on ``q_``, ``cb_`` and ``ob_`` paths are balanced to
-the arrival at that partition's clock pin plus the partition's insertion
-delay, so a path between the levels sees no skew by design. A flat timing
-script reads all levels together to confirm it.
+Inside the partition the tree is built from the north-edge clock pin with
+BUFx12 at the root and BUFx12 and BUFx8 below, in the flops' threshold
+flavour. Its wires are estimated on M5 and routed on M4 to M6. The tree
+builder would put the SRAMs on a macro tree of their own, clocked far from
+the registers that they talk to, so the SRAM clock pins leave the clock net
+during the build and then join the leaf of the nearest buffer that drives
+registers (R21: both output buffer banks on one leaf, 17.3 and 13.9 um from
+its buffer, and the queue 8.6 um from another). Most registers sit behind
+one of 49 clock gates.
+
+The planned insertion target of 200 ps at SS was not reached, because the
+tree builder balances each gated branch against the free tree only by delay
+buffers at the free tree's root (R16). With a sharp edge at the pin the
+partition's mean register latency is 274.3 ps at SS (R21), and its views
+carry that figure. With sign-off's BUFx4 at the pin it is 313.9 ps, with
+62 ps of skew (R21).
+
+At the top each partition's clock pin is fed from the clock port through a
+BUFx12 of its own, 2 um above the pin, and is not part of the top's tree.
+Fed from the port, the long wires left 147 to 194 ps of slew at the
+partition pins at TT (R22), while the partition's views assume a sharp edge.
+The top's own tree, with its flops and the two SRAMs, is then delayed by a
+chain of BUFx12 at its root, 27 ps each as the flow estimates them, until
+the mean arrival at the top's registers equals the mean arrival at the
+partition pins plus the partition's 274.3 ps, so that a path between the
+levels sees the same latency at both ends on average. If the top's registers
+were late, the chain would go ahead of the partition buffers instead. The
+tree of R24, which R25 to R28 keep, took four buffers in one round.
+
+===================================  ============  ============
+clock balance of R24 at placement    round 1 (ps)  round 2 (ps)
+===================================  ============  ============
+top registers                        320.6         433.2
+partition pins                       143.1         159.0
+partition registers, pins + 274.3    417.4         433.3
+===================================  ============  ============
+
+Routed and extracted, with sign-off's BUFx4 at the pin, the top's registers
+arrive at 419.5 ps on average at SS with 104 ps of skew (R28). Timing
+budgets below ask for each bus's port registers within 30 ps of their mean.
+Sign-off's bar at ASAP7 is 50 ps, and the built trees reach 41.5 ps (R21)
+and 44.0 ps (R28), inside that bar but above the 30 ps. The flat timing
+script reads both levels together to confirm the balance. On R28 with R21
+in every slot it gives +3.1 ps of setup at SS and -2.7 ps of hold at FF on
+two paths into ``u_matcher0`` (open).
+
+Repair and ECO margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage repairs to a margin above zero where a later stage was seen to
+read worse. The ECO runs on the routed and extracted database, moves only
+new and resized cells, and routes incrementally.
+
+==========================  ==========  ==========  ==================================
+setting                     partition   top         reason
+==========================  ==========  ==========  ==================================
+setup margin, tree and      30 ps       20 ps       R17's partition read 34.7 ps worse
+global route                                        after extraction than at global
+                                                    route. R23's top ended its routed
+                                                    stage at -12.0 ps where global
+                                                    route had left +0.4 ps.
+hold margin, tree and       10 ps       10 ps       A partition's hold read 9.9 ps
+global route                                        worse in flat timing than alone
+                                                    (R17, flat in R18). At 20 ps the
+                                                    tree took 4,091 buffers and 51%
+                                                    utilization (R20).
+ECO setup margin            5 ps        25 ps       Flat timing of R25 read
+                                                    ``out_ready`` 21.4 ps worse than
+                                                    the top alone, since its mean
+                                                    clock arrival takes in the
+                                                    partitions' registers. The
+                                                    partition keeps the stock 5 ps.
+ECO hold margin             10 ps       10 ps       At 15 ps the partition's ECO asked
+                                                    for 4,632 buffers (R20). Hold from
+                                                    the top into a partition read
+                                                    8.6 ps worse flat (R25).
+setup repair passes         5           5           Unbounded repair on a tree far
+                                                    from closed only grows the cells
+                                                    (R16).
+repair utilization limit    58%         92%         The top's counts the partitions.
+clock slew target at TT     55 ps       55 ps       Sign-off's limit is 60 ps. The
+                                                    ECO moves the drivers of pins over
+                                                    the target up two sizes.
+port register target        --          45 ps       Sign-off's bar is 50 ps, and the
+                                                    ECO reads the late registers about
+                                                    9 ps further off than sign-off.
+                                                    At 35 ps it moved 40 of 338
+                                                    registers, most to gain 1 ps.
+slew limit in the flow      300 ps      300 ps      Inside Liberty's 320 ps at SS,
+                                                    on the SRAMs' and partitions' pins
+                                                    too.
+partition input slew        150 ps      --          The slow view's setup values are
+                                                    single numbers at this slew. R23's
+                                                    ``scan_in[0]`` passed at the top
+                                                    with 141 ps at the pin and missed
+                                                    by 34.5 ps in flat timing.
+==========================  ==========  ==========  ==================================
+
+The ECO also takes a hold buffer off a path that misses setup when the hold
+slack behind it stays at the margin without it (R24's ``out_ready`` cone),
+moves a register that repair left far from its leaf to a leaf under the
+same gate less than half as far, moves port registers outside the target
+to another leaf of the same root within 50 um, and gives a buffer to every
+output port that a register drives. New and resized cells keep one site
+clear on each side, because abutted they left routed flops' scan pins with
+no access point. Where the route leaves markers, the marked nets are routed
+again, up to three rounds. Since R28 the ECO also moves the cells beside
+markers that a second route leaves apart, takes a port register's leaf up
+to 100 um away when none lies within 50 um, and lets hold repair use the
+kit's HB2 to HB4 delay cells. R28 was built without those steps, and R21
+with the ECO as it stood before the top's runs R23 to R28 added theirs.
 
 Timing budgets
 --------------
