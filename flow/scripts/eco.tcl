@@ -474,9 +474,59 @@ for {set attempt 1} {1} {incr attempt} {
       break
     }
     incr marker_round
-    if {$marker_round >= 3} {
+    if {$marker_round >= 4} {
       write_db $results/7_eco_failed.odb
       error "detailed route left $violations violations (database in 7_eco_failed.odb)"
+    }
+
+    # A third route that still leaves markers swaps the delay cells within a
+    # micron of them for the next smaller one, whose pins lie elsewhere.
+    # R31's partition with the delay cells freed kept 7 shorts on M2 and M3
+    # through both earlier rounds, each beside an HB4 cell's input. Nine
+    # HB4 cells became HB3 and the route then ended with none.
+    if {$marker_round == 3} {
+      set boxes {}
+      foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+        lappend boxes [list [expr {round(($x0 - 1.0) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
+          [expr {round(($x1 + 1.0) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+      }
+      global_route -start_incremental
+      set swapped {}
+      foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^HB([34])xp67_ASAP7_75t_(.*)$} $master -> size flavor]} {
+          continue
+        }
+        set box [$inst getBBox]
+        foreach marker $boxes {
+          lassign $marker mx0 my0 mx1 my1
+          if {[$box xMax] >= $mx0 && [$box xMin] <= $mx1 && [$box yMax] >= $my0 && [$box yMin] <= $my1} {
+            $inst swapMaster [[ord::get_db] findMaster HB[expr {$size - 1}]xp67_ASAP7_75t_$flavor]
+            lappend swapped $inst
+            break
+          }
+        }
+      }
+      foreach inst $swapped {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+          set net [$block findNet $name]
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+      puts "ECO: $violations routing violations left; [llength $swapped] delay cells beside them swapped for a smaller one"
+      continue
     }
     # A second route that still leaves markers gives the cells beside them
     # room. R30's second route left 97 markers, most of them next to new
