@@ -6,6 +6,12 @@ set final [file rootname $::env(FINAL_ODB)]
 read_db $final.odb
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
+
+# write_timing_model counts an input's driving cell into every arc from it,
+# the clock port's too, so the views are written without one. The
+# partition's SDC leaves it out in view sessions, the top's sets it always.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef $final.spef
@@ -13,6 +19,9 @@ read_spef $final.spef
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 set views $::env(RESULTS_DIR)/views
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views $::env(VIEWS_DIR)
+}
 
 # Input slew budget at the partition's data pins, in ps. The view's setup and
 # hold constraints are single values, taken at the slew that the pin is given
@@ -23,7 +32,7 @@ set views $::env(RESULTS_DIR)/views
 # slew, which is the worse case for hold. Every view gives the data pins the
 # budget as their limit, so that the top's repair and sign-off keep to it.
 set input_slew_budget 150
-set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
+set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
 if {$corner eq "slow"} {
   set_input_transition $input_slew_budget [get_ports $data_inputs]
 }
@@ -179,6 +188,94 @@ close $file
 puts [format "View %s: %d check values derated (the tool's own within %.3f ps), %d output tables moved to the earliest arrival" \
   $corner $replaced $apart $shifted]
 puts "View $corner: $limited data inputs limited to $input_slew_budget ps"
+
+# The abstract obstructs every occupied layer over the whole outline. Areas
+# that the level leaves to the chip are cut out of it again: a routing
+# obstruction of the database on its own layer, and a hard placement
+# blockage on the layers that only cells occupy. At the top that opens the
+# keep-out on M1 to M5 and the implant layers.
+proc box_microns {box dbu} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
+# The parts of RECT outside HOLE, as up to four rectangles
+proc rect_minus {rect hole} {
+  lassign $rect x1 y1 x2 y2
+  lassign $hole hx1 hy1 hx2 hy2
+  if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+    return [list $rect]
+  }
+  set parts {}
+  if {$hy1 > $y1} { lappend parts [list $x1 $y1 $x2 $hy1] }
+  if {$hy2 < $y2} { lappend parts [list $x1 $hy2 $x2 $y2] }
+  set low [expr {max($y1, $hy1)}]
+  set high [expr {min($y2, $hy2)}]
+  if {$hx1 > $x1} { lappend parts [list $x1 $low $hx1 $high] }
+  if {$hx2 < $x2} { lappend parts [list $hx2 $low $x2 $high] }
+  return $parts
+}
+
+proc open_chip_areas {lef} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set holes [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL"} {
+      dict lappend holes [[$box getTechLayer] getName] [box_microns $box $dbu]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ni {ROUTING CUT}} {
+          dict lappend holes [$layer getName] [box_microns [$blockage getBBox] $dbu]
+        }
+      }
+    }
+  }
+  if {[dict size $holes] == 0} {
+    return
+  }
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set layer ""
+  set in_obstructions 0
+  set out {}
+  set opened 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+    }
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {!$in_obstructions || ![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x1 y1 x2 y2]
+        || ![dict exists $holes $layer]} {
+      lappend out $line
+      continue
+    }
+    set parts [list [list $x1 $y1 $x2 $y2]]
+    foreach hole [dict get $holes $layer] {
+      set cut {}
+      foreach part $parts {
+        lappend cut {*}[rect_minus $part $hole]
+      }
+      set parts $cut
+    }
+    foreach part $parts {
+      lappend out "${indent}RECT  [join [lmap value $part {regsub {\.?0+$} [format %.4f $value] {}}]] ;"
+    }
+    incr opened
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "View: $opened obstructions of the abstract opened over [join [dict keys $holes]]"
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  open_chip_areas $views/$design.lef
 }
