@@ -275,3 +275,182 @@ bumps:
 # Every level to GDS, the sign-off command on each and the own checks
 signoff:
 	scripts/signoff_all.sh
+
+# Hand-off views of both levels for chip integration, written afresh on each
+# run into build/handoff/LEVEL from the level's routed ECO database and the
+# netlist, SPEF and GDS beside it (make eco first). The partition comes
+# first, because the top's views, timing and IR read its hand-off views.
+HANDOFF_DIR := build/handoff
+HANDOFF_JOBS ?= 4
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_CHECK_CORNERS := slow fast
+HANDOFF_OUT := $(HANDOFF_DIR)/$(LEVEL)
+HANDOFF_NAME := $(HANDOFF_OUT)/$(DESIGN_NAME)
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs/$(LEVEL)
+HANDOFF_SOURCE := $(basename $(FINAL_ODB))
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+HANDOFF_BLOCK_DIR := $(HANDOFF_DIR)/pcdm_matcher
+# Modes whose SDC holds the clock gates open through test_mode, which the
+# timing sessions must open to OpenSTA (scripts/handoff_gates.tcl)
+export HANDOFF_OPEN_GATE_MODES := shift
+ifeq ($(LEVEL),pcdm_top)
+HANDOFF_BLOCK_ENV := BLOCK_SLOW_LIBS=$(HANDOFF_BLOCK_DIR)/pcdm_matcher_slow.lib \
+  BLOCK_TYPICAL_LIBS=$(HANDOFF_BLOCK_DIR)/pcdm_matcher_typical.lib BLOCK_FAST_LIBS=$(HANDOFF_BLOCK_DIR)/pcdm_matcher_fast.lib
+HANDOFF_INPUTS := $(foreach corner,slow typical fast,$(HANDOFF_BLOCK_DIR)/pcdm_matcher_$(corner).lib) $(HANDOFF_BLOCK_DIR)/pcdm_matcher.lef \
+  $(HANDOFF_BLOCK_DIR)/ir/power.txt signoff/pcdm_top_bumps.toml
+HANDOFF_IR_ENV := HANDOFF_BUMPS=signoff/pcdm_top_bumps.toml HANDOFF_BLOCK_POWER=$(HANDOFF_BLOCK_DIR)/ir/power.txt
+HANDOFF_FILLED := pcdm_matcher
+HANDOFF_FLAT := $(HANDOFF_OUT)/timing/flat/flat.txt
+HANDOFF_FAULT_PORT := in_valid
+else
+HANDOFF_FAULT_PORT := q_valid
+endif
+handoff_block_lib = $(if $(HANDOFF_BLOCK_ENV),$(HANDOFF_BLOCK_DIR)/pcdm_matcher_$(1).lib)
+HANDOFF_BLOCK_LEF := $(if $(HANDOFF_BLOCK_ENV),$(HANDOFF_BLOCK_DIR)/pcdm_matcher.lef)
+
+# handoff_step NAME, COMMAND: the command with its log and its run time
+handoff_step = mkdir -p $(HANDOFF_LOGS); start=$$(date +%s); \
+  if $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1; then \
+    echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_LOGS)/times.txt; \
+  else tail -n 20 $(HANDOFF_LOGS)/$(1).log; echo "HANDOFF $(LEVEL) $(1) FAILED, see $(HANDOFF_LOGS)/$(1).log"; exit 1; fi
+
+# handoff_session KIND, MODE, CORNER, SDC, LOG, PREFIX: one timing session
+# on the hand-off netlist and SPEF, its reports named from PREFIX. A failed
+# session leaves its verdict in the log for the SDC check and the summary.
+handoff_session = mkdir -p $(dir $(5) $(6)); start=$$(date +%s); \
+  HANDOFF_LEVEL=$(DESIGN_NAME) HANDOFF_SDC_KIND=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) \
+  HANDOFF_NETLIST=$(HANDOFF_NAME).v HANDOFF_SPEF=$(HANDOFF_NAME)_$(3).spef HANDOFF_BLOCK_LIBS="$(call handoff_block_lib,$(3))" \
+  HANDOFF_BLOCK_LEF="$(HANDOFF_BLOCK_LEF)" HANDOFF_PREFIX=$(6) timeout 1800 $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl > $(5) 2>&1; \
+  echo "$(LEVEL) timing $(1) $(2) $(3): $$(( $$(date +%s) - start )) s, $$(grep -oE '(PASS|FAIL), [0-9]+ problems' $(5) || echo 'no result')"
+
+HANDOFF_VIEWS := $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib) \
+  $(HANDOFF_NAME).v $(HANDOFF_NAME)_pg.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc) $(HANDOFF_NAME).odb
+HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/handoff/$(mode)_$(corner).log)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_LOGS)/project/$(mode)_$(corner).log))
+
+.PHONY: handoff handoff-level handoff-fault
+
+handoff:
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR); start=$$(date +%s); verdict=PASS; \
+	for level in pcdm_matcher pcdm_top; do \
+	  level_start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-level LEVEL=$$level || { verdict=FAIL; break; }; \
+	  echo "$$level: $$(( $$(date +%s) - level_start )) s" >> $(HANDOFF_DIR)/logs/levels.txt; \
+	done; \
+	if [ $$verdict = PASS ]; then \
+	  manifest_start=$$(date +%s); \
+	  python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/pcdm_matcher $(HANDOFF_DIR)/pcdm_top || verdict=FAIL; \
+	  echo "manifest: $$(( $$(date +%s) - manifest_start )) s" >> $(HANDOFF_DIR)/logs/levels.txt; \
+	fi; \
+	cat $(HANDOFF_DIR)/logs/*/times.txt $(HANDOFF_DIR)/logs/levels.txt > $(HANDOFF_DIR)/times.txt 2>/dev/null; \
+	cat $(HANDOFF_DIR)/logs/levels.txt; \
+	echo "handoff: $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_DIR)/times.txt; \
+	echo "HANDOFF $$verdict"; test $$verdict = PASS
+
+# The heaviest sessions are listed first, so that they start first
+handoff-level: $(HANDOFF_OUT)/summary.txt
+
+$(HANDOFF_OUT)/summary.txt: $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typical.lib $(HANDOFF_NAME)_fast.lib \
+  $(HANDOFF_OUT)/ir/power.txt $(HANDOFF_SESSIONS) $(HANDOFF_VIEWS) $(HANDOFF_OUT)/timing/sdc_check.txt $(HANDOFF_FLAT)
+	@cp $(HANDOFF_LOGS)/times.txt $(HANDOFF_OUT)/times.txt
+	@python3 scripts/handoff_summary.py $(DESIGN_NAME) $(HANDOFF_OUT) $(HANDOFF_LOGS) --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) --views $(notdir $(HANDOFF_VIEWS))
+
+$(HANDOFF_OUT)/inputs.txt:
+	@mkdir -p $(HANDOFF_OUT) $(HANDOFF_LOGS)
+	@for file in $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).v $(HANDOFF_SOURCE).spef $(HANDOFF_SOURCE).gds $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "HANDOFF $(LEVEL): missing input $$file"; exit 1; }; \
+	  stat -L -c '%n %s bytes, %y' $$file; \
+	done > $@.part && mv $@.part $@
+
+# Layout, netlists and parasitics as the flow wrote them. The kit has one set
+# of extraction rules, so the three corners' SPEF are one extraction, as in
+# sign-off.
+$(HANDOFF_NAME).odb: $(HANDOFF_OUT)/inputs.txt
+	@$(call handoff_step,copy_odb,cp $(HANDOFF_SOURCE).odb $@)
+
+$(HANDOFF_NAME).v: $(HANDOFF_OUT)/inputs.txt
+	@$(call handoff_step,copy_netlist,cp $(HANDOFF_SOURCE).v $@)
+
+$(HANDOFF_NAME)_%.spef: $(HANDOFF_OUT)/inputs.txt
+	@$(call handoff_step,copy_spef_$*,cp $(HANDOFF_SOURCE).spef $@)
+
+$(HANDOFF_NAME).gds: $(HANDOFF_OUT)/inputs.txt
+	@mkdir -p $(HANDOFF_OUT)/reports
+	@$(call handoff_step,copy_gds,cp $(HANDOFF_SOURCE).gds $@.part)
+	@$(call handoff_step,check_gds,klayout -zz -r scripts/handoff_gds.py -rd gds=$@.part -rd top=$(DESIGN_NAME) \
+	  -rd filled="$(HANDOFF_FILLED)" -rd out=$(HANDOFF_OUT)/reports/gds.txt)
+	@mv $@.part $@
+
+$(HANDOFF_NAME)_pg.v: $(HANDOFF_OUT)/inputs.txt
+	@$(call handoff_step,netlist_supply,IN_ODB=$(HANDOFF_SOURCE).odb OUT_V=$@ NETLIST_SUPPLY=1 $(HANDOFF_OPENROAD) scripts/write_netlist.tcl)
+
+# Liberty in one session a corner, the abstract LEF with the slow one
+$(HANDOFF_NAME)_%.lib: $(HANDOFF_OUT)/inputs.txt
+	@$(call handoff_step,views_$*,$(HANDOFF_BLOCK_ENV) VIEW_CORNER=$* VIEWS_DIR=$(HANDOFF_OUT) SIGNOFF_MODE=flow \
+	  $(HANDOFF_OPENROAD) flow/scripts/views.tcl)
+
+$(HANDOFF_NAME).lef: $(HANDOFF_NAME)_slow.lib
+	@test -s $@
+
+$(HANDOFF_NAME)_%.sdc: $(HANDOFF_OUT)/inputs.txt
+	@$(call handoff_step,sdc_$*,$(HANDOFF_BLOCK_ENV) SIGNOFF_MODE=$* HANDOFF_SDC=$@ $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
+
+# Timing with the hand-off SDC at every corner, with the project's SDC at
+# the corners that the SDC check compares
+define handoff_session_rules
+$(HANDOFF_LOGS)/handoff/$(1)_$(2).log: $(HANDOFF_NAME)_$(1).sdc $(HANDOFF_NAME).v $(HANDOFF_NAME)_$(2).spef
+	@{ $$(call handoff_session,handoff,$(1),$(2),$(HANDOFF_NAME)_$(1).sdc,$$@,$(HANDOFF_OUT)/timing/$(1)_$(2)); } \
+	  | tee -a $(HANDOFF_LOGS)/times.txt
+
+$(HANDOFF_LOGS)/project/$(1)_$(2).log: $(HANDOFF_NAME).v $(HANDOFF_NAME)_$(2).spef
+	@{ $$(call handoff_session,project,$(1),$(2),$(SDC_FILE),$$@,$(HANDOFF_LOGS)/project/$(1)_$(2)); } \
+	  | tee -a $(HANDOFF_LOGS)/times.txt
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session_rules,$(mode),$(corner)))))
+
+$(HANDOFF_OUT)/timing/sdc_check.txt: $(HANDOFF_SESSIONS)
+	@python3 scripts/handoff_sdc_check.py $(DESIGN_NAME) --handoff $(HANDOFF_LOGS)/handoff --project $(HANDOFF_LOGS)/project \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CHECK_CORNERS) --out $@ || true
+
+$(HANDOFF_OUT)/ir/power.txt: $(HANDOFF_OUT)/inputs.txt
+	@$(call handoff_step,ir,$(HANDOFF_BLOCK_ENV) $(HANDOFF_IR_ENV) VIEW_CORNER=typical SIGNOFF_MODE=func \
+	  HANDOFF_IR_DIR=$(HANDOFF_OUT)/ir $(HANDOFF_OPENROAD) scripts/handoff_ir.tcl)
+
+# The top's flat timing: the reports of make flat-timing when they are newer
+# than both levels' netlists and SPEF, or else a run of its own
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(subst {corner},slow,$(FLAT_TOP_SPEF) $(FLAT_MATCHER_SPEF)) $(FLAT_MATCHER_NETLIST)
+
+$(HANDOFF_OUT)/timing/flat/flat.txt: $(HANDOFF_OUT)/inputs.txt
+	@mkdir -p $(@D); fresh=1; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do for input in $(FLAT_INPUTS); do \
+	  [ $(FLAT_DIR)/$${mode}_$$corner.log -nt $$input ] || fresh=0; \
+	done; done; done; \
+	if [ $$fresh = 1 ]; then \
+	  cp -L $(FLAT_DIR)/*.log $(@D)/ && cp -rL $(FLAT_DIR)/reports $(@D)/ && \
+	  echo "$(LEVEL) flat timing: copied from $(FLAT_DIR)" | tee -a $(HANDOFF_LOGS)/times.txt; \
+	else \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(@D) FLAT_THREADS=1 > $(HANDOFF_LOGS)/flat_timing.log 2>&1; \
+	  echo "$(LEVEL) flat timing: $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_LOGS)/times.txt; \
+	fi; \
+	grep -h "^FLAT [a-z]* [a-z]*: setup" $(@D)/*.log > $@.part && \
+	  test $$(wc -l < $@.part) -eq $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) && mv $@.part $@
+
+# The SDC check on a hand-off SDC with one port's maximum input delay moved
+# by 450 ps, against the project SDC's sessions of the last make handoff:
+# the check must fail
+HANDOFF_FAULT_DIR := build/handoff_fault/$(LEVEL)
+
+handoff-fault:
+	@rm -rf $(HANDOFF_FAULT_DIR); mkdir -p $(HANDOFF_FAULT_DIR)
+	python3 tests/cases/handoff_sdc_fault.py $(HANDOFF_NAME)_func.sdc $(HANDOFF_FAULT_PORT) 450 $(HANDOFF_FAULT_DIR)/$(DESIGN_NAME)_func.sdc
+	@for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  ( $(call handoff_session,handoff,func,$$corner,$(HANDOFF_FAULT_DIR)/$(DESIGN_NAME)_func.sdc,$(HANDOFF_FAULT_DIR)/func_$$corner.log,$(HANDOFF_FAULT_DIR)/func_$$corner) ) & \
+	done; wait
+	! python3 scripts/handoff_sdc_check.py $(DESIGN_NAME) --handoff $(HANDOFF_FAULT_DIR) --project $(HANDOFF_LOGS)/project \
+	  --modes func --corners $(HANDOFF_CHECK_CORNERS) | tee $(HANDOFF_FAULT_DIR)/check.out
+	grep -qF "HANDOFF SDC $(DESIGN_NAME): FAIL" $(HANDOFF_FAULT_DIR)/check.out
+	grep -qE "PROBLEM func slow setup WNS differs by -[0-9.]+ ps" $(HANDOFF_FAULT_DIR)/check.out
