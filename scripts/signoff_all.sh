@@ -36,6 +36,8 @@ own_checks() {
   step routed_matcher make check-routed LEVEL=pcdm_matcher || own_failed=1
   step routed_top make check-routed LEVEL=pcdm_top || own_failed=1
   step flat_timing make flat-timing || own_failed=1
+  # hand-off views last, since they copy the flat timing reports
+  step handoff make handoff || own_failed=1
   return $own_failed
 }
 
