@@ -206,7 +206,9 @@ into ``pclk``. The core holds it set after its reset until the ``pclk`` side
 has seen it, so a reset of any legal length is seen here, and IN_RESET can
 stay set for a few ``pclk`` cycles after the core reset ends. READY is set
 once the core has taken the configuration copy that follows a reset, and it
-is clear while IN_RESET is set.
+is clear while IN_RESET is set. After an APB reset CORE reads 0 until the
+fourth ``pclk`` edge after ``presetn`` rises, because the core's levels cross
+through a synchronizer that the APB reset clears.
 
 Register behaviour
 ------------------
@@ -228,7 +230,7 @@ Register behaviour
   dropped and STATUS.LATE is set. Block numbers count from 0 at the end of a
   core reset and wrap at 2^32; "already started" means that ARM_BLOCK minus
   the number of the next block is negative as a 32-bit signed number. A
-  second arming replaces a pending one.
+  second arming replaces a pending one only if it is in time itself.
 - A write to HDR[c] completes with PSLVERR and changes nothing when c is in
   use, BITS is 0, BITS is above 300 (K2 = 0) or 600 (K2 = 1), or NENT is above
   16. Codebook c is in use when it is RATE.SEL, is the codebook of a pending
@@ -353,27 +355,211 @@ The top never reads a block before its ``ob_done``. The ``st_`` outputs and
 Requests that meet
 ------------------
 
-==============================  =================================================
-meeting                         outcome
-==============================  =================================================
-APB store access and loader     the loader goes first; the APB access waits
-on one store bank
-arming and the block start it   if the arming reaches the core in the cycle that
-names                           block ARM_BLOCK starts, it is late
-queue write and queue read      the write goes first; the read waits a cycle
-output buffer write and read    the read goes first; the write waits in its FIFO
-HDR or store write and a load   refused while the codebook is in use, so the
-of the same codebook            load always sees one version
-core access during core reset   PSLVERR at once, nothing changes
-core access waiting when a      PSLVERR; a CB_CMD.WRITE, RATE or STATUS write
-core reset starts               that had reached the core can have taken
-                                effect, and an arming that had is cancelled
-core access after core reset    waits until CORE.READY, then as usual
-core reset and a pending        the arming is dropped and STATUS.CANCELLED set
-arming
-access during APB reset         not taken
-first access after APB reset    local registers at once; core accesses wait
-                                until CTRL.EN = 0 has reached the core
-two requests of partitions for  served one at a time, lowest partition first
-the loader
-==============================  =================================================
+The tables give the outcome wherever two requests can meet on one register,
+memory, bus or port, or say that the order is free. The last column names
+the run of the top testbench (``test=`` plusarg) that checks the outcome.
+A core access is one that the register map marks as needing the core.
+
+Codebook store and the in-use check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - outcome
+     - run
+   * - CB_CMD.WRITE or a HDR write to codebook c while the loader reads c
+       for a partition
+     - Refused with PSLVERR. The loader reads c only for a block of c at the
+       head of a partition's queue, so c is in use for the whole load. The
+       store and HDR[c] keep their values, and the partition loads the old
+       version.
+     - ``test=apb_errors``
+   * - The same write after RATE and the arming have moved off c, while a
+       partition still holds c or has a block of c queued
+     - Refused with PSLVERR until every partition has loaded another
+       codebook, and taken after that.
+     - ``test=apb_errors``
+   * - The same write while the only block of c is on its way from the
+       distributor into a partition's queue
+     - Must be refused. The current RTL takes the write if its check falls
+       in the second ``clk`` cycle after the beat that holds the block is
+       taken, or for a one-word block also in the fourth, and c has left
+       RATE by then. This needs a block that ends in the beat where it
+       starts, followed by a block of another codebook, for example c
+       selected by RATE with CTRL.EN at 0 and the next block armed for
+       another codebook. The partition then maps the block with the new
+       header. This is an open fault.
+     - ``test=single_block``, which is not among the sign-off runs (1 of 24
+       header writes taken; store writes use the same check)
+   * - A write whose check meets the last partition leaving codebook c
+     - The order is free. The check is made a cycle before the write, so a
+       write can be refused although c is free in the next cycle. A refused
+       write changes nothing and can be sent again.
+     - ``test=apb_errors``
+   * - A store write or read of a codebook not in use while the loader runs
+     - The loader goes first. The access waits while a load runs or a
+       partition asks for one, and then completes as it would alone.
+     - ``test=apb_errors``, ``test=codebooks``
+   * - A partition asks for a load while a store access runs
+     - The load starts when the access ends, at most 3 cycles later.
+     - ``test=apb_errors``
+   * - Several partitions ask for a load in the same cycle
+     - Served one at a time, lowest partition first, each with its 17 beats
+       on consecutive cycles of the shared ``cb_`` bus.
+     - ``test=rates``
+
+Rate changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - outcome
+     - run
+   * - ARM written while a change is pending, in time for its own block
+     - Replaces the pending arming, which never applies.
+     - ``test=rates``
+   * - ARM written while a change is pending, too late for its own block
+     - Dropped with STATUS.LATE set. The pending arming stays and applies at
+       its block. ARM and ARM_BLOCK read back the late arming.
+     - ``test=rates``
+   * - ARM that reaches the core in the cycle when block ARM_BLOCK starts
+     - Late, as if it had come after the start. If a pending arming takes
+       effect at that block in the same cycle, it applies, and STATUS.ARMED
+       clears.
+     - ``test=rates`` (the arming reaches the core 0 to 23 cycles after the
+       block's first beat is let in: late in 16 rounds, in time in 8)
+   * - RATE read while an arming is pending for the next block
+     - Returns the armed codebook, while STATUS.ARMED is still set. With the
+       arming for a later block it returns the codebook of the next block.
+     - ``test=rates``
+   * - RATE write, with CTRL.EN at 0, while an arming is pending for the next
+       block
+     - Completes without PSLVERR but has no effect. The next block and the
+       ones after it use the armed codebook, and RATE reads it.
+     - ``test=rates``
+   * - RATE write, with CTRL.EN at 0, while an arming is pending for a later
+       block
+     - The blocks before the armed one use the written codebook.
+     - ``test=rates``
+   * - ARM with CTRL.EN at 0
+     - Block numbers do not move during a stop, so the arming is pending
+       until its block starts after EN returns.
+     - ``test=rates``
+   * - BLOCKS_IN read while blocks start
+     - The count of one ``clk`` cycle during the access, which is exact while
+       the input is held.
+     - ``test=rates``
+   * - A rate change that reaches a partition while it is loading or still
+       has blocks of the old codebook
+     - Every block is mapped with the codebook that applied to it at the
+       distributor. The partition finishes its blocks of the old codebook,
+       then loads the next one, so no change is lost or merged, even with a
+       change every two blocks.
+     - ``test=rates``, ``test=codebooks``
+   * - CTRL.EN falls in the cycle when a block starts
+     - The order is free. The stop holds the blocks that the distributor
+       started before EN = 0 reached it, and BLOCKS_IN read during the stop
+       gives their number.
+     - ``test=stalls``
+   * - CTRL.EN is set again during a stop
+     - The stop ends first, and ``in_ready`` stays low until its last beat
+       has been read.
+     - ``test=stalls``
+
+Resets and register accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - outcome
+     - run
+   * - Core access during a core reset
+     - PSLVERR with no wait state, and nothing changes (CTRL, RATE, HDR,
+       store or STATUS). Local registers are served at once, and CORE reads
+       IN_RESET = 1 and READY = 0.
+     - ``test=core_reset``
+   * - Core access waiting when a core reset starts
+     - PSLVERR. A CB_CMD.WRITE, RATE or STATUS write that had reached the
+       core can have taken effect, and an arming that had reached it is
+       cancelled.
+     - ``test=core_reset``
+   * - Core access whose setup phase is at the first ``pclk`` edge after
+       ``rst_n`` rises
+     - PSLVERR with no wait state. The core clears its level five ``clk``
+       edges after the pin, and IN_RESET clears at the second ``pclk`` edge
+       after that.
+     - ``test=core_reset``
+   * - Core access after IN_RESET has cleared and before CORE.READY is set
+     - Waits until the copy of CTRL and the headers is done, then completes
+       as usual.
+     - ``test=core_reset``
+   * - HDR read while the copy runs
+     - Served at once. The next step of the copy waits for a cycle without a
+       header read.
+     - ``test=core_reset``
+   * - Core reset while the copy runs
+     - The copy is made again in full after that reset. CORE.READY and
+       ``in_ready`` rise only after it.
+     - ``test=core_reset`` (a second reset 0 to 750 ns into the copy)
+   * - Core reset that ends while ``presetn`` is low
+     - The copy waits for the end of the APB reset and brings the APB reset
+       values, with RATE = 0.
+     - ``test=core_reset``
+   * - Core reset while an arming is pending
+     - The arming is dropped and STATUS.CANCELLED is set.
+     - ``test=rates``
+   * - Access during an APB reset
+     - Not taken. ``apb_pready`` is low.
+     - ``test=apb_reset``
+   * - Access in the first ``pclk`` cycle after ``presetn`` rises
+     - ``apb_pready`` stays low until the second ``pclk`` edge after the
+       rise, and a local access then completes. A core access waits until
+       CTRL.EN = 0 has reached the core, so a CTRL write that sets EN in
+       those cycles leaves EN at 1, and the core takes input again once the
+       stop is over.
+     - ``test=apb_reset``
+   * - APB reset during a waiting core access
+     - The access is dropped with the master. A store write may or may not
+       have reached the store, and the next accesses are served as usual.
+     - ``test=apb_reset``
+
+Streams
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - outcome
+     - run
+   * - ``in_valid`` with ``in_ready`` low
+     - Nothing is taken, and ``in_valid`` and ``in_data`` are not looked at
+       in that cycle. The beat moves in the first cycle with both high.
+     - ``test=short_blocks``, ``test=stalls`` (random ``in_valid`` and
+       ``in_data`` in every cycle with ``in_ready`` low)
+   * - A beat that touches three blocks (B = 90)
+     - Taken in one cycle and finished in the next with ``in_ready`` low.
+     - ``test=short_blocks``
+   * - ``out_ready`` low through a block boundary
+     - The beat with the block's last amplitude stays on ``out_data`` with
+       ``out_valid`` high, and BLOCKS_OUT counts the block only once that
+       beat is taken.
+     - ``test=stalls`` (34 block ends in a row, at all 16 places in a beat)
+   * - Queue write and queue read in one cycle, in a partition
+     - The write goes first and the read waits a cycle, which the prefetch
+       FIFO covers. Nothing changes at the ports.
+     - ``test=uniform`` (exact block time)
+   * - Output buffer write and read in one cycle, in a partition
+     - The read goes first and the write waits in the four-word FIFO.
+       Nothing changes at the ports.
+     - ``test=workload``, ``test=stalls``
