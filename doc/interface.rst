@@ -393,7 +393,7 @@ Codebook store and the in-use check
        another codebook. The partition then maps the block with the new
        header. This is an open fault.
      - ``test=single_block``, which is not among the sign-off runs (1 of 24
-       header writes taken; store writes use the same check)
+       header writes taken, and store writes use the same check)
    * - A write whose check meets the last partition leaving codebook c
      - The order is free. The check is made a cycle before the write, so a
        write can be refused although c is free in the next cycle. A refused
@@ -432,8 +432,8 @@ Rate changes
      - Late, as if it had come after the start. If a pending arming takes
        effect at that block in the same cycle, it applies, and STATUS.ARMED
        clears.
-     - ``test=rates`` (the arming reaches the core 0 to 23 cycles after the
-       block's first beat is let in: late in 16 rounds, in time in 8)
+     - ``test=rates`` (the block's first beat is let in 0 to 23 cycles after
+       the arming is sent, which was late in 16 rounds and in time in 8)
    * - RATE read while an arming is pending for the next block
      - Returns the armed codebook, while STATUS.ARMED is still set. With the
        arming for a later block it returns the codebook of the next block.
