@@ -73,12 +73,23 @@ eco: $(RESULTS_DIR)/7_eco.gds
 
 # Clock slew is judged at the typical corner, which the ECO's session does
 # not load, so a session of its own lists the clock drivers to upsize first
-$(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/report.tcl \
+# Markers that the ECO's route leaves get up to three rounds of repair, each
+# in a session of its own (flow/scripts/eco_round.tcl)
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_round.tcl flow/scripts/eco_finish.tcl
+
+$(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(ECO_SCRIPTS) flow/scripts/report.tcl \
   flow/scripts/clock_slew.tcl
 	$(call run_stage,7_clock_slew,VIEW_CORNER=typical CLOCK_SLEW_TARGET=55 SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/clock_slew.tcl)
 	@grep "^Clock slew:" $(LOG_DIR)/7_clock_slew.log
+	@rm -f $(LOG_DIR)/7_eco_round*.log
 	$(call run_stage,7_eco,SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/eco.tcl)
-	@grep "^Timing" $(LOG_DIR)/7_eco.log
+	@for round in 1 2 3; do \
+	  test -f $(RESULTS_DIR)/7_eco_route.odb || break; \
+	  grep -h "^ECO: detailed route left" $(LOG_DIR)/7_eco.log $(LOG_DIR)/7_eco_round*.log 2>/dev/null | tail -n 1; \
+	  $(call run_stage,7_eco_round$$round,ECO_ROUND=$$round SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/eco_round.tcl); \
+	done
+	@test ! -f $(RESULTS_DIR)/7_eco_route.odb || { echo "ECO: markers left after three rounds, see $(REPORTS_DIR)/7_eco_drc.rpt"; exit 1; }
+	@grep -h "^Timing" $(LOG_DIR)/7_eco.log $(LOG_DIR)/7_eco_round*.log 2>/dev/null
 
 # GDS: the DEF streamed with the cells' GDS by the installed flow's script,
 # with a technology file whose LEF paths are written for this folder
