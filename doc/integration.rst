@@ -454,6 +454,13 @@ Open limitations
   ``test=codebooks`` at commit 3cf62ce). Software must not load such a codebook where the
   full rate is needed. Runs at the 90-bit and the limits codebook are not
   yet written (AR-2).
+- A header or store write to a codebook can be taken while the only block
+  of that codebook is on its way from the distributor into a partition's
+  queue, in one or two cycles after the beat that holds the block. The
+  partition then maps that block with the new header (Interface, Requests
+  that meet, bench run ``test=single_block``). Until the RTL is fixed,
+  software should not rewrite a codebook that the last block taken may have
+  used. No bench run has checked a waiting rule.
 - Held blocks have no latency bound of their own while the input is slower
   than a run of 16 blocks.
 - Flat timing in ``shift`` leaves out the registers behind clock gates

@@ -1045,12 +1045,22 @@ same gate less than half as far, moves port registers outside the target
 to another leaf of the same root within 50 um, and gives a buffer to every
 output port that a register drives. New and resized cells keep one site
 clear on each side, because abutted they left routed flops' scan pins with
-no access point. Where the route leaves markers, the marked nets are routed
-again, up to three rounds. Since R28 the ECO also moves the cells beside
-markers that a second route leaves apart, takes a port register's leaf up
-to 100 um away when none lies within 50 um, and lets hold repair use the
-kit's HB2 to HB4 delay cells. R28 was built without those steps, and R21
-with the ECO as it stood before the top's runs R23 to R28 added theirs.
+no access point. Hold repair may use the kit's HB2 to HB4 delay cells,
+which the platform's don't-use list bars. With buffers alone R31's
+partition ECO left 119 routing markers beside chains of BUFx2 cells, and
+with the delay cells 7.
+
+Where the route leaves markers, the database is written and up to three
+rounds of repair follow, each in a new session and each ending with the
+route again. The first takes the wires off the marked nets, the second
+moves the cells within a micron of a marker apart with two sites of
+padding, and the third swaps the HB3 and HB4 cells within a micron of a
+marker for the next smaller delay cell. Rounds in the same session as the
+route changed nothing: R32's partition kept its 7 markers at the same
+places through all three, while the third round on the written database
+left none. A port register's leaf may also lie up to 100 um away when none
+lies within 50 um. R28 was built without these steps, and R21 with the ECO
+as it stood before the top's runs R23 to R28 added theirs.
 
 Timing budgets
 --------------

@@ -80,6 +80,10 @@ R31    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   1
 R31    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   10,675, 49%        976911d, tree
 R31    pcdm_matcher  28  63,934    +28.5       0         +10.0     0      --   10,711, 49%        976911d, groute
 R31    pcdm_matcher  28  63,934    -2.4        -0.003    -0.9      0      0    10,711, 49%        976911d, final
+R32    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   10,018, 46%        44c4709, place
+R32    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   10,675, 49%        44c4709, tree
+R32    pcdm_matcher  28  63,934    +28.5       0         +10.0     0      --   10,711, 49%        44c4709, groute
+R32    pcdm_matcher  28  63,934    -2.4        -0.003    -0.9      0      0    10,711, 49%        44c4709, final
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -91,5 +95,6 @@ partition), R22 and R23 (the top on the signed-off partition), R24 to R28
 (the top's synthesis names, the partition's input slew budget, and the
 ECO's hold buffers, margins and port registers), R29 to R31 (the
 interleaver change, the views' derates, the ECO's routing and the first
-closure attempt), and the window width. The
+closure attempt), R32 and R33 (the closing run and the ECO's marker rounds),
+and the window width. The
 sign-off runs write their figures to ``signoff.csv``.
