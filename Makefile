@@ -89,7 +89,7 @@ $(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS)
 	  $(call run_stage,7_eco_round$$round,ECO_ROUND=$$round SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/eco_round.tcl); \
 	done
 	@test ! -f $(RESULTS_DIR)/7_eco_route.odb || { echo "ECO: markers left after three rounds, see $(REPORTS_DIR)/7_eco_drc.rpt"; exit 1; }
-	@grep -h "^Timing" $(LOG_DIR)/7_eco.log $(LOG_DIR)/7_eco_round*.log 2>/dev/null
+	@cat $(LOG_DIR)/7_eco.log $$(ls $(LOG_DIR)/7_eco_round*.log 2>/dev/null) | grep "^Timing"
 
 # GDS: the DEF streamed with the cells' GDS by the installed flow's script,
 # with a technology file whose LEF paths are written for this folder
@@ -114,8 +114,14 @@ $(RESULTS_DIR)/views/$(DESIGN_NAME).lef: $(FINAL_ODB) $(SDC_FILE) $(FLOW_SCRIPTS
 	$(call run_stage,4_views_typical,VIEW_CORNER=typical SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/views.tcl)
 	$(call run_stage,4_views_fast,VIEW_CORNER=fast SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/views.tcl)
 
+# The partition's make starts without the variables that only the top's
+# settings export. Inherited, the block variables made the partition's views
+# their own prerequisite (an endless make), and the top's margins and
+# utilization would stand in for the platform's defaults.
+TOP_ONLY_VARS := BLOCK_DIR BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_TYPICAL_LIBS BLOCK_FAST_LIBS BLOCK_LATENCY \
+  BLOCK_GDS CHANNEL_WIDTH ECO_SETUP_MARGIN KEEPOUT_SIZE MAX_UTILIZATION STRIP_HEIGHT
 $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS) &:
-	$(MAKE) views LEVEL=pcdm_matcher
+	env $(foreach var,$(TOP_ONLY_VARS),-u $(var)) $(MAKE) views LEVEL=pcdm_matcher
 
 early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)

@@ -47,7 +47,14 @@ step flow_matcher make eco views LEVEL=pcdm_matcher || failed+=(flow_matcher)
 # partition's views and GDS
 step signoff_matcher signoff run signoff/pcdm_matcher.toml --record -j 6 &
 matcher_signoff=$!
-step flow_top make eco LEVEL=pcdm_top || failed+=(flow_top)
+# The top is built on the partition's views: without them it does not run,
+# and counts as failed
+if [[ " ${failed[*]-} " == *" flow_matcher "* ]]; then
+  echo "== flow_top not run: the partition's flow failed"
+  failed+=(flow_top)
+else
+  step flow_top make eco LEVEL=pcdm_top || failed+=(flow_top)
+fi
 wait $matcher_signoff || failed+=(signoff_matcher)
 
 # The own checks read only the flow's databases, so they run beside the
