@@ -8,10 +8,9 @@ Interface document, and the design and its budgets in the specification.
 This page gives what the chip has to provide around the block and what the
 block assumes of it.
 
-The current RTL is not signed off. The layouts last signed off are the
-partition of run R21 and the top of run R28, which carries an earlier
-version of the output interleaver. Every figure below names the run it
-comes from. Figures that rest on the SRAM's typical-only timing view or on
+The figures come from the closing run R34, in which the partition passed
+sign-off and the top failed one check (Open limitations). Every figure
+below names the run it comes from. Figures that rest on the SRAM's typical-only timing view or on
 the partition's abstract are marked as estimates.
 
 Outline and pins
@@ -20,14 +19,14 @@ Outline and pins
 ================  =================  =================  ===========  ====
 level             die (um)           core (um)          area (um2)   run
 ================  =================  =================  ===========  ====
-``pcdm_top``      524.88 x 225.18    522.72 x 223.02    118,192      R28
-``pcdm_matcher``  123.12 x 182.52    120.96 x 180.36    22,472       R21
+``pcdm_top``      524.88 x 225.18    522.72 x 223.02    118,192      R34
+``pcdm_matcher``  123.12 x 182.52    120.96 x 180.36    22,472       R34
 ================  =================  =================  ===========  ====
 
 Both dies have their origin at the south-west corner. The top holds the
 four partitions unrotated in a row along its south edge, ``u_matcher0`` to
 ``u_matcher3`` from west to east at x = 1.104, 134.208, 267.312 and
-400.416 um and y = 1.08 um, with channels of 9.98 um between them (R28).
+400.416 um and y = 1.08 um, with channels of 9.98 um between them (R34).
 Its own logic fills a strip 40.5 um tall along the north edge.
 
 Every signal pin is a rectangle 24 nm wide and 84 nm deep at the die edge.
@@ -38,7 +37,7 @@ stretch of its edge, and the placer puts the group at the end of that
 stretch nearest its logic, so positions can move a little from one netlist
 to the next.
 
-Top pins (R28):
+Top pins (R34):
 
 =====================================  =====  =====  ========================
 group, in order                        edge   layer  position (um)
@@ -62,7 +61,7 @@ The framer pins stay within the strip's height on the west edge and the FEC
 pins below the keep-out on the east edge. The APB group stays within 5% to
 30% of the width and the control group within 45% to 55%.
 
-Partition pins (R21), all on the north edge at y = 182.52 um, which faces
+Partition pins (R34), all on the north edge at y = 182.52 um, which faces
 the top's strip:
 
 =====================================  =====  ========================
@@ -107,12 +106,12 @@ registers                                    SS (ps)   TT (ps)   FF (ps)   run
 ===========================================  ========  ========  ========  ====
 top registers on ``clk``                     419.5     313.0     253.2     R28
 top registers on ``pclk``                    199.5     144.8     114.6     R28
-partition registers on its ``clk``           313.9     229.6     183.0     R21
+partition registers on its ``clk``           313.9     229.6     183.0     R34
 ===========================================  ========  ========  ========  ====
 
 Inside each partition the tree is built from its own clock pin. With a
 sharp edge at that pin, as the partition's views are written, its mean
-register latency at SS is 274.3 ps (R21). The views carry that figure, and
+register latency at SS is 274.3 ps (R34). The views carry that figure, and
 the top's tree is balanced to it. Each partition's clock pin is driven from
 the top's ``clk`` port through a BUFx12 of its own, 2 um above the pin, and
 is not part of the top's tree. The top's own tree is delayed at its root by
@@ -163,45 +162,50 @@ parasitics.
 Views
 -----
 
-The flow writes each level's views under ``build/LEVEL/`` from the routed
-database after its ECO. None of them is kept in the repository.
+``make handoff`` builds each level's views into ``build/handoff/LEVEL/``
+from the routed database after the level's ECO and the netlist, SPEF and
+GDS beside it; ``make signoff`` builds them after the own checks. None of
+them is kept in the repository. The run record of the closing run lists the
+files with their sizes and checksums.
 
 =============  ==============================================================
 view           files and contents
 =============  ==============================================================
-GDS            ``7_eco.gds`` of each level. The top's merges the partition's
-               GDS and the standard cells. The kit's GDS of the SRAM is an
-               empty cell, so the chip merges the real macro.
-database, DEF  ``7_eco.odb`` and ``7_eco.def``
-netlist        ``7_eco.v``, the top with the partitions as instances of
-               ``pcdm_matcher``
-SPEF           ``7_eco.spef``, one extraction used at every corner, because
-               the kit has one set of extraction rules
-LEF            the partition's abstract, ``views/pcdm_matcher.lef``, from
-               ``make views LEVEL=pcdm_matcher``
-Liberty        the partition's ``views/pcdm_matcher_slow.lib``,
-               ``_typical.lib`` and ``_fast.lib``, each written in an
-               OpenROAD session with that corner alone, and
-               ``views/pcdm_matcher_latency.txt`` with its mean register
-               latency at SS
-SDC            ``flow/constraints/pcdm_top.sdc`` and ``pcdm_matcher.sdc``,
-               one file for both modes, chosen by ``SIGNOFF_MODE``
-timing, IR     the sign-off reports under ``build/signoff/LEVEL/``
+GDS            ``LEVEL.gds``. The top's merges the partition's GDS and the
+               standard cells. The kit's GDS of the SRAM is an empty cell,
+               so the chip merges the real macro.
+LEF            ``LEVEL.lef``, the abstract with pins, obstructions and the
+               supply pins. The top's opens the keep-out on M1 to M5.
+Liberty        ``LEVEL_slow.lib``, ``_typical.lib`` and ``_fast.lib``, each
+               written in an OpenROAD session with that corner alone. The
+               top's rest on the partition's hand-off views.
+netlist        ``LEVEL.v``, the final netlist (the top's with the partitions
+               as instances of ``pcdm_matcher``), and ``LEVEL_pg.v`` with
+               the supply pins
+SPEF           ``LEVEL_slow.spef``, ``_typical.spef`` and ``_fast.spef``. The
+               kit has one set of extraction rules, so the three are one
+               extraction, as in sign-off: the slow and fast files carry no
+               maximum or minimum RC of their own.
+SDC            ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, written by the
+               timer from the constrained final database, with every port
+               delay a plain number against its clock and the register
+               clock pin that the sign-off's mean arrival chose. They need
+               no helper of the sign-off installation.
+database       ``LEVEL.odb``
+timing         ``timing/``: worst paths, WNS and TNS for each mode and
+               corner, read with the stand-alone SDC on the hand-off netlist
+               and SPEF in a fresh session, and the clock latency and skew
+               at the port registers; at the top also the flat timing of
+               both levels (``timing/flat/``)
+IR             ``ir/``: the static drop report and drop map of each rail at
+               the typical corner
 =============  ==============================================================
 
-The top's own LEF and Liberty have not been written in any run. The view
-script was written for the partition, and for the top it would need three
-changes: ``pclk`` kept out of the input slew budget as ``clk`` is, no
-driving cell (the top's SDC sets one on every input, and the timing model
-would count it into every arc, the clock's too), and an abstract that opens
-the keep-out, since the abstract covers every layer that the level uses
-over the whole outline. Until then the chip team times the block from the
-netlist and SPEF.
-
-The SDC takes each port budget from the mean clock arrival through a helper
-of the sign-off installation (``at_mean_arrival``), which the chip team does
-not have. A stand-alone SDC with each port delay as a plain number against a
-register clock pin has not been written yet.
+The hand-off build checks its own SDC: each mode's stand-alone SDC, read
+into a fresh session on the hand-off netlist and SPEF, must give the worst
+setup and hold slack of the project's SDC at the slow and fast corners
+within 1 ps (``timing/sdc_check.txt``). The check is seen to fail on a copy
+of the SDC with one input delay moved by 450 ps (``make handoff-fault``).
 
 ==========  ===================  ==============================================
 corner      cells                used for
@@ -228,8 +232,7 @@ The partition's views assume the following at its pins.
   repair and sign-off keep.
 - Outputs are tables over 1.44 to 92.16 fF of load.
 - The setup and hold values carry the SDC's derates, and the typical and
-  fast views give each output its earliest clock-to-output. The views of
-  R21 that R28 was built on were written before this change.
+  fast views give each output its earliest clock-to-output.
 
 Power
 -----
@@ -260,16 +263,16 @@ drops of the two levels add.
 ============  =======  ========================  ====
 level         share    static drop               run
 ============  =======  ========================  ====
-partition     1%       0.78% (5.47 mV)           R21
-top           2%       1.64% (11.48 mV)          R28
-block         3%       2.42%                     R21, R28
+partition     1%       0.78% (5.48 mV)           R34
+top           2%       1.64% (11.5 mV, VSS)      R34
+block         3%       2.42%                     R34
 ============  =======  ========================  ====
 
 These figures hold under the following assumptions, and they are estimates
 for the reasons given.
 
 - The drop is taken at the typical corner (0.70 V) at the power of the
-  bench's workload run: 29.1 mW a partition (R21) and 133.6 mW for the
+  bench's workload run: 29.1 mW a partition (R34) and 133.6 mW for the
   whole block (R28).
 - Each 128x64 SRAM is taken at 1.5 mW, a figure from the statement of work,
   not from a model of the macro.
@@ -291,9 +294,9 @@ Keep-out
 --------
 
 The north-east corner of the block, x = 499.88 to 524.88 um and y = 200.18
-to 225.18 um (R28), is a 25 x 25 um keep-out for the chip's thermal monitor.
+to 225.18 um (R34), is a 25 x 25 um keep-out for the chip's thermal monitor.
 It has a placement blockage and routing obstructions on M1 to M5, and the
-cell rows stop at its west edge. In R28 no signal wire of the block crosses
+cell rows stop at its west edge. In R34 no signal wire of the block crosses
 it. The block's supply straps on M6 to M9 do, and the block may route
 signals on M6 and M7 over it. The monitor's own wiring on M1 to M5 must
 leave through the north or east edge of the corner, since the block
@@ -323,21 +326,21 @@ top's ``clk`` flops to ``scan_out[i]``.
 ======  ======  =============================================  ======  ====
 chain   clock   elements                                       flops   run
 ======  ======  =============================================  ======  ====
-0 to 3  clk     4 x 1,246 partition flops, 492 top flops       5,476   R28
-4       clk     4 x 1,246 partition flops, 494 top flops       5,478   R28
-5       clk     4 x 1,246 partition flops, 493 top flops       5,477   R28
-6       clk     4 x 1,246 partition flops, 492 top flops       5,476   R28
-7       clk     4 x 1,244 partition flops, 491 top flops       5,467   R28
-8       pclk    500 top flops                                  500     R28
+0 to 3  clk     4 x 1,246 partition flops, 510 top flops       5,494   R34
+4       clk     4 x 1,246 partition flops, 513 top flops       5,497   R34
+5       clk     4 x 1,246 partition flops, 510 top flops       5,494   R34
+6       clk     4 x 1,246 partition flops, 510 top flops       5,494   R34
+7       clk     4 x 1,244 partition flops, 505 top flops       5,481   R34
+8       pclk    500 top flops                                  500     R34
 ======  ======  =============================================  ======  ====
 
-That is 44,302 flops, of which 9,966 in each partition (R21) and 4,438 at
-the top (R28). The chains are stitched by location after placement, so
+That is 44,442 flops, of which 9,966 in each partition and 4,578 at the top
+(R34). The chains are stitched by location after placement, so
 their order follows the layout and is read from the final netlist. A
 synchronizer's second stage always follows its first, and no chain ends on
 a first stage. The kit's scan flop has an inverted output only, so the
 pattern tools must also take each element's polarity from the netlist. The
-scan shift check passed through all nine chains of R28 in 5,778 cycles. The
+scan shift check passed through all nine chains of R34 in 5,797 cycles. The
 SRAMs are not on the chains and have no built-in self test. The codebook
 store can be tested through APB (``CB_CMD`` write and read), and the queues
 and output buffers only through traffic.
@@ -432,28 +435,26 @@ or stopped. They leave when the input brings the rest of the run or when
 Open limitations
 ----------------
 
-- The current RTL is not signed off at either level. R21 and R28 are signed
-  off, R28 with the interleaver before its last change. The one-command
-  build of the current RTL (R31) stopped in the partition's ECO with 119
-  routing markers beside its new hold buffers.
-- Flat timing of both levels together has not been run on the current RTL.
-  On R28 with R21 in every slot it missed hold at FF by 2.7 ps on two paths
-  from the distributor's lane 0 into ``u_matcher0``'s ``q_data`` inputs,
-  which the top alone, through the partition's fast view, read at +10.3 ps.
-  The views now carry the derates that hid this, and through them that
-  path reads -4.5 ps, an estimate on the side of safety.
-- The partition's views are 11 to 14 ps optimistic against flat timing for
-  setup at its outputs, because they leave out the partition's own output
-  wire against the top's load, and up to 12.5 ps pessimistic at its inputs,
-  because they assume no data slew (R28 against its flat timing).
+- The top is not signed off. In the closing run R34 the partition passed
+  sign-off, and the top failed one check: setup in ``func`` at SS misses by
+  51.8 ps on two paths from ``scan_in[0]`` into ``u_matcher0``'s first scan
+  flops, through the partition's slow view; flat timing reads the same path
+  at -19.8 ps. In ``func`` the scan inputs are not used, but they are timed
+  against half a cycle. Until this is fixed the chip must drive
+  ``scan_in[0]`` to ``scan_in[7]`` in ``func`` no later than 440 ps after
+  the mean clock arrival at the port registers, or hold them still.
+- The partition's views read up to 32 ps pessimistic against flat timing at
+  an input driven with a sharp edge, because the slow view is written at
+  150 ps of input slew (R34: -51.8 ps through the view, -19.8 ps flat, on
+  ``scan_in[0]``). The setup at the partition's outputs through the views
+  has not been compared with flat timing path by path in a recorded run.
 - A legal codebook whose shortest prefix has one bit can fall below 50
   amplitudes a cycle. The 64-QAM codebook with the prefixes "0", "10" and
   "11" at B = 450 gives about 38,100 amplitudes per 1,000 cycles by a model
   of the specification (design review AR-1). No codebook of the project is
   affected, and the lowest of the 16 measured is 54,545 (bench
-  ``test=codebooks`` at commit 3cf62ce). Software must not load such a codebook where the
-  full rate is needed. Runs at the 90-bit and the limits codebook are not
-  yet written (AR-2).
+  ``test=codebooks``, and the sign-off bench of R34). Software must not load
+  such a codebook where the full rate is needed.
 - A header or store write to a codebook can be taken while the only block
   of that codebook is on its way from the distributor into a partition's
   queue, in one or two cycles after the beat that holds the block. The
@@ -465,5 +466,5 @@ Open limitations
   than a run of 16 blocks.
 - Flat timing in ``shift`` leaves out the registers behind clock gates
   whose test enable is held at 1, which OpenSTA does not clock.
-- The top's LEF and Liberty and a stand-alone SDC are not yet part of the
-  hand-off (Views).
+- The clock arrival at each bus's port registers spreads 41 to 44 ps from
+  the bus's mean (R34), inside sign-off's 50 ps but above the plan's 30 ps.

@@ -778,7 +778,7 @@ Floorplan
 The floorplan and power grid are written as scripts that find the SRAMs,
 partitions and ports by query and derive the outlines from the netlist.
 Settings below are those of the scripts. Measured figures name their run,
-R21 for the partition and R28 for the top, the last layouts signed off.
+most of them the closing run R34.
 
 Outlines
 ~~~~~~~~
@@ -791,7 +791,7 @@ scan twin, with the three SRAMs (16.72 x 21.6 um, 361 um2 each) counted as
 used area.
 
 ===========================================  ======================
-partition outline                            R21
+partition outline                            R34
 ===========================================  ======================
 cells and SRAMs at the floorplan             9,504 um2
 grown by 10% for repair buffers and taps     10,454 um2
@@ -804,7 +804,7 @@ die with 1.08 um on each side                123.12 x 182.52 um
 The 0.54 um step is two rows and ten sites, and the margin is four rows.
 Placement, the tree and repair brought the cells and SRAMs to 10,669 um2,
 12% more than at the floorplan where 10% was allowed, and the routed
-partition stands at 49.3% (R21), inside the floorplan check's 48% plus or
+partition stands at 49.3% (R34), inside the floorplan check's 48% plus or
 minus 3 points. The die is 22,472 um2 at 1:1.48, against the specification's
 limit of 23,000 um2.
 
@@ -812,7 +812,7 @@ The top is built around the partition's abstract. Its core is four
 partitions and three channels of 10 um in width (4 x 123.12 + 3 x 10 =
 522.48 um) and the partition's height and a 40 um strip in height
 (222.52 um), each rounded up to 0.54 um. With the same 1.08 um margin the
-die is 524.88 x 225.18 um (R28), 2.33:1 and 118,192 um2 against the limit of
+die is 524.88 x 225.18 um (R34), 2.33:1 and 118,192 um2 against the limit of
 121,000 um2. The channels are 9.98 um as placed, because ``place_macro``
 moves each partition by 24 nm so that its M5 pins lie on the top's M5
 tracks. The plan's 12 um at each end of the row is gone, since the row sets
@@ -851,20 +851,20 @@ their bit order: ``q_`` within 4% to 38% of the width, ``cb_``, ``rst_n``
 and the test pins within 40% to 60%, and ``ob_`` and ``st_`` within 62% to
 96%. The clock pin is placed first, at the middle of the edge. The placer
 puts each group at the end of its stretch nearest its logic, two M5 tracks
-(96 nm) apart, so the 318 pins take 6.7, 8.9 and 14.5 um of the edge (R21),
+(96 nm) apart, so the 318 pins take 6.7, 8.9 and 14.5 um of the edge (R34),
 and the clock pin falls inside the ``cb_data`` run. The integration notes
 list their positions.
 
-Signals route on M2 to M6 and the clock on M4 to M6. R21 used M3 most
-(187,125 um), then M2 (91,599 um), M4 (66,913 um), M5 (55,107 um) and M6
-(3,920 um).
+Signals route on M2 to M6 and the clock on M4 to M6. R34 used M3 most
+(187,289 um), then M2 (91,798 um), M4 (66,865 um), M5 (55,226 um) and M6
+(3,889 um).
 
 Top
 ~~~
 
 ``u_matcher0`` to ``u_matcher3`` stand unrotated from west to east along the
 south edge of the core at x = 1.104, 134.208, 267.312 and 400.416 um
-(R28). The buses reach them from the strip above, so no wire crosses the row
+(R34). The buses reach them from the strip above, so no wire crosses the row
 or runs in a channel. Rows exist only in the strip, so no tap or rail is
 left in a channel.
 
@@ -872,12 +872,12 @@ The two codebook store banks sit back to back at the top of the strip,
 centred on the middle of its west third (x = 88.2 um). The even bank is
 unrotated at (71.442, 202.464) um with its pins facing west to the loader
 and the APB block, and the odd bank is mirrored at (88.162, 202.464) um
-with its pins facing east (R28).
+with its pins facing east (R34).
 
 The keep-out for the chip's thermal monitor is the 25 x 25 um north-east
 corner of the die, with a placement blockage and routing obstructions on M1
 to M5, and the rows in it are cut short at its west edge. It crowds the
-interleaver, the top's busiest unit, against the east edge. In R28 no signal
+interleaver, the top's busiest unit, against the east edge. In R34 no signal
 wire crosses it, and the supply straps on M6 to M9 do.
 
 The framer pins are on the west edge within the strip's height, and the FEC
@@ -912,11 +912,11 @@ The M5 and M6 pitch of 5.4 um is 20 rows, so no cell sits more than 2.7 um
 of M1 and M2 rail from a via stack to the straps. A pair takes 0.312 um of
 each 5.4 um on M5, about 7 of 112 tracks, and 0.672 um on M6, 11 of 84
 tracks. M6 is the partition's supply pin layer and carries little signal
-there (3,920 um in R21). At the top, M8 and M9 stand at the M7 pitch of
+there (3,889 um in R34). At the top, M8 and M9 stand at the M7 pitch of
 10.8 um, half that of the first top grid, because the thin M9 (0.4 ohm a
 square) has to spread each bump's current. With one strap of each net every
 21.6 um the top dropped 2.42% on VSS (R18) against its 2% share, and at
-10.8 um 1.64% (R28).
+10.8 um 1.64% (R28 and R34).
 
 The static drop limit is 3% of the supply on each rail, with 1.5 mW taken
 for each 128x64 macro. The drops of the two levels add, so the limit is
@@ -927,13 +927,14 @@ directions. Each site is given to sign-off as points 4 um apart on the M9
 straps of its net under a 16 um pad, which ``make bumps`` writes from the
 top's grid: 400 points on 55 VDD sites and 300 on 40 VSS sites.
 
-The drop is 0.78% (5.47 mV) in the partition (R21) and 1.64% (11.48 mV) at
-the top (R28), 2.42% in all. Both are estimates, because they rest on the
+The drop is 0.78% (5.48 mV) in the partition and 1.64% (11.5 mV, on VSS) at
+the top (R34), 2.42% in all. Both are estimates, because they rest on the
 1.5 mW for each SRAM, and the top's rests on the partitions' abstracts fed
 at their M6 pins. The partition's worst point is one cell, the clock leaf
 buffer ``clkbuf_leaf_31_clk_regs`` that drives both output buffer SRAMs'
 clocks. It sits on a 4.5 um stretch of rail between the last M5 strap with
-rail vias and the banks' halo, fed from its west end only (R21). A strap
+rail vias and the banks' halo, fed from its west end only (R21; in R34
+the clock slew step sized it up to a BUFx16f). A strap
 pair just inside each bank's halo would feed that stretch from both ends.
 It has not been added, since the drop is inside the partition's 1%.
 
@@ -953,9 +954,9 @@ one of 49 clock gates.
 The planned insertion target of 200 ps at SS was not reached, because the
 tree builder balances each gated branch against the free tree only by delay
 buffers at the free tree's root (R16). With a sharp edge at the pin the
-partition's mean register latency is 274.3 ps at SS (R21), and its views
+partition's mean register latency is 274.3 ps at SS (R34), and its views
 carry that figure. With sign-off's BUFx4 at the pin it is 313.9 ps, with
-62 ps of skew (R21).
+62 ps of skew (R34).
 
 At the top each partition's clock pin is fed from the clock port through a
 BUFx12 of its own, 2 um above the pin, and is not part of the top's tree.
@@ -1108,26 +1109,32 @@ project's own checks at the commits named.
   56,852 to 57,142 depending on the data, 510 and 540 bits give 62,921 and
   59,893, and every codebook of 480 bits or fewer runs at the FEC bus's
   64,000, so the engine's own cycles a block at the 16-QAM codebooks are not
-  visible at the ports (bench ``test=codebooks``, commit 3cf62ce).
+  visible at the ports (bench ``test=codebooks``, commit 3cf62ce; the
+  sign-off bench of R34 prints the same lowest figure).
 - Block latency, first input beat to first amplitude at full rate: 76
   cycles at the 570-bit codebook and 77 at the 600-bit codebook for the first
   block after a core reset, 54 and 55 after a stop, and 361 to 370 and 184
   to 196 for later blocks in the steady state after a core reset. Every
   block of 512 equals the derivation in Block latency (block latency check,
-  commit 15cc9ec).
+  commit 15cc9ec, and again in R34).
 - Output buffer read to ``out_data``: 5 to 6 cycles over 13,935 reads in 37
   runs of sparse, bursty, start-stop and full-rate input at the 90-bit,
   570-bit and 600-bit codebooks (latency check, commits 2736e42 and
-  15cc9ec).
-- Cells: 63,934 a partition (R21 and R29, unchanged RTL) and 33,119 at the
-  top (commit 976911d), against the estimates of 24,000 and 12,000. Size
-  gives the split by unit.
-- Partition outline 123.12 x 182.52 um (1:1.48), 49% after the tree (R21,
-  R29). Top outline 524.88 x 225.18 um with 9.98 um channels (R28, R30).
+  15cc9ec, and R34).
+- Cells: 63,934 a partition and 33,119 at the top in the flow's synthesis
+  (R34; the sign-off's own synthesis counts 63,931 a partition), against the
+  estimates of 24,000 and 12,000. Size gives the split by unit.
+- Partition outline 123.12 x 182.52 um (1:1.48), 49.3% routed (R34). Top
+  outline 524.88 x 225.18 um with 9.98 um channels (R34).
 - Clock tree: the partition's insertion delay is 314 ps at SS with 62 ps of
-  skew (R21), and the top's 420 ps with 104 ps (R28).
-- Power in the workload run: 29.1 mW a partition (R21) and 133.6 mW for the
-  whole block (R28). Static drop: 0.78% in the partition (R21) and 1.64% at
-  the top (R28), 2.42% summed.
-- Scan: eight chains a partition and nine at the top, 44,302 flops in all
-  (R28).
+  skew (R34), and the top's 420 ps with 104 ps (R28; the top's figures
+  of R34 had not been read when this was written).
+- Power in the workload run: 29.1 mW a partition (R34) and 133.6 mW for the
+  whole block (R28). Static drop: 0.78% in the partition and 1.64% at the
+  top (R34), 2.42% summed.
+- Scan: eight chains a partition and nine at the top, 44,442 flops in all
+  (R34).
+- Timing in R34: the partition meets setup at SS by +8.4 ps and hold
+  at FF by +7.1 ps. The top misses setup in ``func`` at SS on the
+  scan input path into ``u_matcher0`` (-51.8 ps through the views, -19.8 ps
+  in flat timing) and meets hold; flat hold at FF is +7.1 ps.

@@ -84,6 +84,17 @@ R32    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   1
 R32    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   10,675, 49%        44c4709, tree
 R32    pcdm_matcher  28  63,934    +28.5       0         +10.0     0      --   10,711, 49%        44c4709, groute
 R32    pcdm_matcher  28  63,934    -2.4        -0.003    -0.9      0      0    10,711, 49%        44c4709, final
+R33    pcdm_matcher  28  63,934    +6.5        0         +6.8      0      0    10,757, 49%        d2da2b5, ECO
+R34    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   10,018, 46%        b620772, place
+R34    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   10,675, 49%        b620772, tree
+R34    pcdm_matcher  28  63,934    +27.7       0         +9.7      0      --   10,707, 49%        b620772, groute
+R34    pcdm_matcher  28  63,934    +4.9        0         -5.8      0      0    10,707, 49%        b620772, final
+R34    pcdm_matcher  28  63,934    +8.4        0         +7.1      0      0    10,763, 49%        daec890, ECO
+R34    pcdm_top      28  33,119    -139.2      -38.72    -23.4     --     --   95,126, 82%        daec890, place
+R34    pcdm_top      28  33,119    -74.6       -0.21     +7.7      --     --   95,346, 82%        daec890, tree
+R34    pcdm_top      28  33,119    -79.5       -0.16     +10.0     0      --   95,374, 82%        daec890, groute
+R34    pcdm_top      28  33,119    -45.4       -0.083    +0.2      0      0    95,374, 82%        daec890, final
+R34    pcdm_top      28  33,119    -51.0       -0.068    +9.2      0      0    95,392, 82%        daec890, ECO
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -95,6 +106,7 @@ partition), R22 and R23 (the top on the signed-off partition), R24 to R28
 (the top's synthesis names, the partition's input slew budget, and the
 ECO's hold buffers, margins and port registers), R29 to R31 (the
 interleaver change, the views' derates, the ECO's routing and the first
-closure attempt), R32 and R33 (the closing run and the ECO's marker rounds),
+closure attempt), R32 and R33 (the closing run and the ECO's marker rounds), R34 (the
+closing run of both levels),
 and the window width. The
 sign-off runs write their figures to ``signoff.csv``.
