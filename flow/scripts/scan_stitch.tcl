@@ -165,6 +165,42 @@ dict for {clock indexes} $chain_ports {
     lappend flops $inst
   }
 
+  # Where the partitions are chained, each chain starts at a head flop: the
+  # top's flop nearest its scan input port, so that the port reaches a
+  # register beside it. Entered straight at the westmost partition, the port
+  # met the partition's first scan flop through 170 ps of wire and missed the
+  # half-cycle budget of its func mode (R34: -51.8 ps at scan_in[0]).
+  set heads [dict create]
+  if {[llength $partitions] > 0} {
+    dict for {chain port_index} $indexes {
+      set bterm [$block findBTerm "scan_in\[$port_index\]"]
+      if {$bterm eq "NULL"} {
+        error "port scan_in\[$port_index\] is missing"
+      }
+      set box [$bterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      set best_distance 0
+      foreach inst $flops {
+        if {[dict exists $partners $inst]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "scan chain $port_index has no head flop"
+      }
+      dict set heads $port_index $best
+      set flops [lsearch -all -inline -not -exact $flops $best]
+    }
+  }
+
   # One chain a vertical stripe of equal count, west to east
   set flops [west_to_east $flops]
   set per [expr {int(ceil([llength $flops] / double([dict size $indexes])))}]
@@ -193,7 +229,35 @@ dict for {clock indexes} $chain_ports {
       if {$source ne "" && [[[$source getInst] getMaster] getName] eq "pcdm_matcher"} {
         $end_pin disconnect
         set net $feed
-        append message ": [llength $partitions] partitions, then"
+        # The head flop takes the scan input from the first partition and
+        # drives it in its place
+        # The first partition in the RTL's order is the one whose scan
+        # input no partition drives
+        set head [dict get $heads $port_index]
+        set first_in ""
+        foreach partition $partitions {
+          set iterm [$partition findITerm "scan_in\[$chain\]"]
+          set in_net [$iterm getNet]
+          if {$in_net eq "NULL"} {
+            error "[$partition getName]/scan_in\[$chain\] is not connected"
+          }
+          set source [net_source $in_net]
+          if {$source eq "" || [[[$source getInst] getMaster] getName] ne "pcdm_matcher"} {
+            if {$first_in ne ""} {
+              error "scan chain $port_index enters two partitions from outside"
+            }
+            set first_in $iterm
+          }
+        }
+        if {$first_in eq ""} {
+          error "scan chain $port_index enters no partition from outside"
+        }
+        set in_net [$first_in getNet]
+        join_input [$head findITerm SI] $in_net
+        $first_in disconnect
+        $first_in connect [flop_output $head "scan_head${port_index}"]
+        lappend names [$head getName]
+        append message ": head flop, [llength $partitions] partitions, then"
         foreach partition $partitions {
           lappend names "[$partition getName]/scan_in\[$chain\]"
         }
@@ -201,6 +265,9 @@ dict for {clock indexes} $chain_ports {
     }
     if {$net eq ""} {
       set net [port_net "scan_in\[$port_index\]"]
+      if {[dict exists $heads $port_index]} {
+        set elements [linsert $elements 0 [dict get $heads $port_index]]
+      }
     }
 
     set length 0
