@@ -252,10 +252,40 @@ dict for {clock indexes} $chain_ports {
         if {$first_in eq ""} {
           error "scan chain $port_index enters no partition from outside"
         }
+        # The placer's repair buffered the port's net toward that partition:
+        # the buffers between the port's own buffer and the partition go, so
+        # that the head flop takes the port's buffer directly
         set in_net [$first_in getNet]
-        join_input [$head findITerm SI] $in_net
+        set removed {}
+        while {[llength [$in_net getBTerms]] == 0} {
+          set driver [net_driver $in_net]
+          if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            break
+          }
+          set loads 0
+          foreach iterm [$in_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              incr loads
+            }
+          }
+          set buffer_in [[[$driver getInst] findITerm A] getNet]
+          if {$loads != 1 || $buffer_in eq "NULL" || [llength [$buffer_in getBTerms]] > 0} {
+            break
+          }
+          lappend removed [$driver getInst]
+          set in_net $buffer_in
+        }
         $first_in disconnect
+        foreach buffer $removed {
+          set out [[$buffer findITerm Y] getNet]
+          odb::dbInst_destroy $buffer
+          if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+            odb::dbNet_destroy $out
+          }
+        }
+        join_input [$head findITerm SI] $in_net
         $first_in connect [flop_output $head "scan_head${port_index}"]
+        append message " ([llength $removed] buffers removed)"
         lappend names [$head getName]
         append message ": head flop, [llength $partitions] partitions, then"
         foreach partition $partitions {
