@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# What CI runs on every landing. The function checks and the flow run side by
-# side; each step's log is in build/ci/. The partition goes through detailed
+# What CI runs on every landing. The top's bench, the other function checks,
+# the partition's flow and the top's synthesis run side by side; each step's
+# log is in build/ci/. The partition goes through detailed
 # placement, because the utilization target holds after placement repair.
 # The top's scan shift and the routed floorplan check need databases that CI
 # does not build, so they run outside it (make own-checks).
@@ -39,40 +40,55 @@ must_fail() {
   cat "build/ci/$name.out"
 }
 
-flow_steps() {
+# The partition's flow to placement, then the checks on its placed netlist,
+# side by side once that netlist is written
+matcher_steps() {
   step flow_matcher make place LEVEL=pcdm_matcher
+  step netlist_matcher scripts/own_netlist.sh pcdm_matcher place
   step early_matcher signoff run signoff/pcdm_matcher.toml --early build/pcdm_matcher/3_place.odb \
-    --out build/ci/signoff_early_matcher
+    --out build/ci/signoff_early_matcher &
+  step scan_matcher make check-scan LEVEL=pcdm_matcher &
+  step scan_fault make check-scan-fault LEVEL=pcdm_matcher &
   step floorplan_matcher make check-floorplan LEVEL=pcdm_matcher CHECK_ODB=build/pcdm_matcher/3_place.odb
   step floorplan_fault must_fail floorplan_fault_check \
     $'MISS u_queue.u_ring.u_ram is R0, expected MY\nMISS port q_valid is on the south edge' \
     make check-floorplan-fault LEVEL=pcdm_matcher CHECK_ODB=build/pcdm_matcher/3_place.odb
-  step scan_matcher make check-scan LEVEL=pcdm_matcher
-  step scan_fault make check-scan-fault LEVEL=pcdm_matcher
-  step synth_top make synth LEVEL=pcdm_top
-  step early_top signoff run signoff/pcdm_top.toml --early build/pcdm_top/1_synth.v --out build/ci/signoff_early_top
   step cells make check-cells LEVEL=pcdm_matcher
   step cells_fault make check-cells-fault
+  wait
 }
 
-flow_steps > build/ci/flow_steps.txt 2>&1 &
-flow=$!
+top_steps() {
+  step synth_top make synth LEVEL=pcdm_top
+  step early_top signoff run signoff/pcdm_top.toml --early build/pcdm_top/1_synth.v --out build/ci/signoff_early_top
+}
 
-step model python3 -m pytest -q tests/model
+# The top's bench with coverage and mutants is the longest function step, so
+# it runs beside the others
+function_steps() {
+  step model python3 -m pytest -q tests/model
+  step signoff_matcher signoff run signoff/pcdm_matcher.toml --only lock,design,coverage --out build/ci/signoff_matcher
+  step four_state_top make check-four-state LEVEL=pcdm_top
+  step four_state_matcher make check-four-state LEVEL=pcdm_matcher
+  step four_state_fault make check-four-state-fault
+  step reserve make check-reserve
+  step reserve_fault make check-reserve-fault
+  step latency make check-latency
+  step latency_fault make check-latency-fault
+  step block_latency make check-block-latency
+  step block_latency_fault make check-block-latency-fault
+}
+
+matcher_steps > build/ci/matcher_steps.txt 2>&1 &
+matcher=$!
+top_steps > build/ci/top_steps.txt 2>&1 &
+top=$!
+function_steps > build/ci/function_steps.txt 2>&1 &
+functions=$!
 step signoff_top signoff run signoff/pcdm_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top
-step signoff_matcher signoff run signoff/pcdm_matcher.toml --only lock,design,coverage --out build/ci/signoff_matcher
-step four_state_top make check-four-state LEVEL=pcdm_top
-step four_state_matcher make check-four-state LEVEL=pcdm_matcher
-step four_state_fault make check-four-state-fault
-step reserve make check-reserve
-step reserve_fault make check-reserve-fault
-step latency make check-latency
-step latency_fault make check-latency-fault
-step block_latency make check-block-latency
-step block_latency_fault make check-block-latency-fault
 
-wait "$flow"
-cat build/ci/flow_steps.txt
+wait "$functions" "$top" "$matcher"
+cat build/ci/function_steps.txt build/ci/top_steps.txt build/ci/matcher_steps.txt
 
 passed=$(grep -l "^pass" build/ci/*.result | wc -l)
 failed=$(grep -l "^fail" build/ci/*.result | wc -l)
