@@ -75,7 +75,11 @@ eco: $(RESULTS_DIR)/7_eco.gds
 # not load, so a session of its own lists the clock drivers to upsize first
 # Markers that the ECO's route leaves get up to three rounds of repair, each
 # in a session of its own (flow/scripts/eco_round.tcl)
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_round.tcl flow/scripts/eco_finish.tcl
+# Then, where setup still misses on the ECO's own extraction, a timing round
+# changes thresholds and sizes alone (flow/scripts/eco_timing.tcl), with
+# marker rounds after its route as well
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_round.tcl flow/scripts/eco_finish.tcl \
+  flow/scripts/eco_timing.tcl
 
 $(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(ECO_SCRIPTS) flow/scripts/report.tcl \
   flow/scripts/clock_slew.tcl
@@ -89,7 +93,16 @@ $(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) $(FLOW_SCRIPTS)
 	  $(call run_stage,7_eco_round$$round,ECO_ROUND=$$round SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/eco_round.tcl); \
 	done
 	@test ! -f $(RESULTS_DIR)/7_eco_route.odb || { echo "ECO: markers left after three rounds, see $(REPORTS_DIR)/7_eco_drc.rpt"; exit 1; }
-	@cat $(LOG_DIR)/7_eco.log $$(ls $(LOG_DIR)/7_eco_round*.log 2>/dev/null) | grep "^Timing"
+	@rm -f $(LOG_DIR)/7_eco_timing*.log
+	$(call run_stage,7_eco_timing,SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/eco_timing.tcl)
+	@grep "^ECO timing:" $(LOG_DIR)/7_eco_timing.log
+	@for round in 1 2 3; do \
+	  test -f $(RESULTS_DIR)/7_eco_route.odb || break; \
+	  grep -h "^ECO: detailed route left" $(LOG_DIR)/7_eco_timing*.log | tail -n 1; \
+	  $(call run_stage,7_eco_timing_round$$round,ECO_ROUND=$$round SIGNOFF_MODE=flow $(OPENROAD) flow/scripts/eco_round.tcl); \
+	done
+	@test ! -f $(RESULTS_DIR)/7_eco_route.odb || { echo "ECO: markers left after the timing round's three rounds, see $(REPORTS_DIR)/7_eco_drc.rpt"; exit 1; }
+	@cat $(LOG_DIR)/7_eco.log $$(ls $(LOG_DIR)/7_eco_round*.log $(LOG_DIR)/7_eco_timing*.log 2>/dev/null) | grep "^Timing"
 
 # GDS: the DEF streamed with the cells' GDS by the installed flow's script,
 # with a technology file whose LEF paths are written for this folder

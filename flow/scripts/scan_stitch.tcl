@@ -165,39 +165,26 @@ dict for {clock indexes} $chain_ports {
     lappend flops $inst
   }
 
-  # Where the partitions are chained, each chain starts at a head flop: the
-  # top's flop nearest its scan input port, so that the port reaches a
-  # register beside it. Entered straight at the westmost partition, the port
-  # met the partition's first scan flop through 170 ps of wire and missed the
-  # half-cycle budget of its func mode (R34: -51.8 ps at scan_in[0]).
+  # Where the partitions are chained, each chain starts at its head
+  # register (scan_head in the RTL), which drives the first partition's
+  # chain: it moves beside its scan input port, and takes the port at its
+  # scan input as at its data input. Entered straight at the westmost
+  # partition, R34's port met the partition's first scan flop through 170 ps
+  # of wire and missed the half-cycle budget of its func mode by 51.8 ps.
   set heads [dict create]
-  if {[llength $partitions] > 0} {
+  if {[llength $partitions] > 0 && $clock eq "clk"} {
     dict for {chain port_index} $indexes {
-      set bterm [$block findBTerm "scan_in\[$port_index\]"]
-      if {$bterm eq "NULL"} {
-        error "port scan_in\[$port_index\] is missing"
-      }
-      set box [$bterm getBBox]
-      set px [expr {([$box xMin] + [$box xMax]) / 2}]
-      set py [expr {([$box yMin] + [$box yMax]) / 2}]
-      set best ""
-      set best_distance 0
+      set head ""
       foreach inst $flops {
-        if {[dict exists $partners $inst]} {
-          continue
-        }
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $inst
-          set best_distance $distance
+        if {[string match "scan_head\\\[$port_index\\\]*" [string map {\\ {}} [$inst getName]]]} {
+          set head $inst
         }
       }
-      if {$best eq ""} {
-        error "scan chain $port_index has no head flop"
+      if {$head eq ""} {
+        error "scan chain $port_index has no head register scan_head\[$port_index\]"
       }
-      dict set heads $port_index $best
-      set flops [lsearch -all -inline -not -exact $flops $best]
+      dict set heads $port_index $head
+      set flops [lsearch -all -inline -not -exact $flops $head]
     }
   }
 
@@ -229,33 +216,15 @@ dict for {clock indexes} $chain_ports {
       if {$source ne "" && [[[$source getInst] getMaster] getName] eq "pcdm_matcher"} {
         $end_pin disconnect
         set net $feed
-        # The head flop takes the scan input from the first partition and
-        # drives it in its place
-        # The first partition in the RTL's order is the one whose scan
-        # input no partition drives
+        # The head register goes beside its port, and the buffers that the
+        # placer's repair put between the port's own buffer and the register,
+        # toward the partitions, go
         set head [dict get $heads $port_index]
-        set first_in ""
-        foreach partition $partitions {
-          set iterm [$partition findITerm "scan_in\[$chain\]"]
-          set in_net [$iterm getNet]
-          if {$in_net eq "NULL"} {
-            error "[$partition getName]/scan_in\[$chain\] is not connected"
-          }
-          set source [net_source $in_net]
-          if {$source eq "" || [[[$source getInst] getMaster] getName] ne "pcdm_matcher"} {
-            if {$first_in ne ""} {
-              error "scan chain $port_index enters two partitions from outside"
-            }
-            set first_in $iterm
-          }
+        set d_pin [$head findITerm D]
+        set in_net [$d_pin getNet]
+        if {$in_net eq "NULL"} {
+          error "[$head getName] has no data input"
         }
-        if {$first_in eq ""} {
-          error "scan chain $port_index enters no partition from outside"
-        }
-        # The placer's repair buffered the port's net toward that partition:
-        # the buffers between the port's own buffer and the partition go, so
-        # that the head flop takes the port's buffer directly
-        set in_net [$first_in getNet]
         set removed {}
         while {[llength [$in_net getBTerms]] == 0} {
           set driver [net_driver $in_net]
@@ -275,18 +244,27 @@ dict for {clock indexes} $chain_ports {
           lappend removed [$driver getInst]
           set in_net $buffer_in
         }
-        $first_in disconnect
-        foreach buffer $removed {
-          set out [[$buffer findITerm Y] getNet]
-          odb::dbInst_destroy $buffer
-          if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
-            odb::dbNet_destroy $out
+        if {[llength $removed] > 0} {
+          $d_pin disconnect
+          foreach buffer $removed {
+            set out [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+              odb::dbNet_destroy $out
+            }
           }
+          $d_pin connect $in_net
         }
         join_input [$head findITerm SI] $in_net
-        $first_in connect [flop_output $head "scan_head${port_index}"]
-        append message " ([llength $removed] buffers removed)"
+        set bterm_in [$block findBTerm "scan_in\[$port_index\]"]
+        set box [$bterm_in getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$head getMaster] getWidth])}]
+        set y [expr {[$core yMax] - 2 * [[$head getMaster] getHeight]}]
+        $head setLocation $x $y
+        $head setPlacementStatus PLACED
         lappend names [$head getName]
+        append message " ([llength $removed] buffers removed)"
         append message ": head flop, [llength $partitions] partitions, then"
         foreach partition $partitions {
           lappend names "[$partition getName]/scan_in\[$chain\]"
