@@ -8,8 +8,9 @@ Interface document, and the design and its budgets in the specification.
 This page gives what the chip has to provide around the block and what the
 block assumes of it.
 
-The figures come from the closing run R34, in which the partition passed
-sign-off and the top failed one check (Open limitations). Every figure
+The figures come from the closing runs R34 and R36, whose partitions are
+the same layout byte for byte; the partition passed sign-off in both, and
+the top failed in both (Open limitations). Every figure
 below names the run it comes from. Figures that rest on the SRAM's typical-only timing view or on
 the partition's abstract are marked as estimates.
 
@@ -319,28 +320,35 @@ port            use
 
 Both clocks shift at 100 MHz. Chains 0 to 7 are in the ``clk`` domain and
 chain 8 holds the ``pclk`` flops alone, so no chain crosses between the
-clocks. Core chain i runs from ``scan_in[i]`` through chain i of
-``u_matcher0`` to ``u_matcher3`` in turn and then through a share of the
-top's ``clk`` flops to ``scan_out[i]``.
+clocks. Core chain i runs from ``scan_in[i]`` to its head register,
+``scan_head[i]``, placed beside the port, then through chain i of
+``u_matcher0`` to ``u_matcher3`` in turn, and then through a share of the
+top's ``clk`` flops to ``scan_out[i]``. The head register samples its port
+in every mode, so the port's path stays inside the strip: in R34 the ports
+fed ``u_matcher0``, the partition farthest west, directly, and that path
+missed its half cycle in ``func``. The head registers are in the RTL, so
+that the partitions' scan inputs agree with it.
 
-======  ======  =============================================  ======  ====
-chain   clock   elements                                       flops   run
-======  ======  =============================================  ======  ====
-0 to 3  clk     4 x 1,246 partition flops, 510 top flops       5,494   R34
-4       clk     4 x 1,246 partition flops, 513 top flops       5,497   R34
-5       clk     4 x 1,246 partition flops, 510 top flops       5,494   R34
-6       clk     4 x 1,246 partition flops, 510 top flops       5,494   R34
-7       clk     4 x 1,244 partition flops, 505 top flops       5,481   R34
-8       pclk    500 top flops                                  500     R34
-======  ======  =============================================  ======  ====
+======  ======  ================================================  ======  ====
+chain   clock   elements                                          flops   run
+======  ======  ================================================  ======  ====
+0 to 3  clk     head, 4 x 1,246 partition flops, 509 top flops    5,494   R36
+4       clk     head, 4 x 1,246 partition flops, 512 top flops    5,497   R36
+5       clk     head, 4 x 1,246 partition flops, 509 top flops    5,494   R36
+6       clk     head, 4 x 1,246 partition flops, 509 top flops    5,494   R36
+7       clk     head, 4 x 1,244 partition flops, 504 top flops    5,481   R36
+8       pclk    500 top flops                                     500     R36
+======  ======  ================================================  ======  ====
 
 That is 44,442 flops, of which 9,966 in each partition and 4,578 at the top
-(R34). The chains are stitched by location after placement, so
+(R36, where the head was a top flop chosen by the flow). With the head
+registers of the RTL each core chain holds one flop more, 44,450 in all;
+no closing run has yet been made on them. The chains are stitched by location after placement, so
 their order follows the layout and is read from the final netlist. A
 synchronizer's second stage always follows its first, and no chain ends on
 a first stage. The kit's scan flop has an inverted output only, so the
 pattern tools must also take each element's polarity from the netlist. The
-scan shift check passed through all nine chains of R34 in 5,797 cycles. The
+scan shift check passed through all nine chains of R36 in 5,797 cycles. The
 SRAMs are not on the chains and have no built-in self test. The codebook
 store can be tested through APB (``CB_CMD`` write and read), and the queues
 and output buffers only through traffic.
@@ -435,18 +443,23 @@ or stopped. They leave when the input brings the rest of the run or when
 Open limitations
 ----------------
 
-- The top is not signed off. In the closing run R34 the partition passed
-  sign-off, and the top failed one check: setup in ``func`` at SS misses by
-  51.8 ps on two paths from ``scan_in[0]`` into ``u_matcher0``'s first scan
-  flops, through the partition's slow view; flat timing reads the same path
-  at -19.8 ps. In ``func`` the scan inputs are not used, but they are timed
-  against half a cycle. Until this is fixed the chip must drive
-  ``scan_in[0]`` to ``scan_in[7]`` in ``func`` no later than 440 ps after
-  the mean clock arrival at the port registers, or hold them still.
-- The partition's views read up to 32 ps pessimistic against flat timing at
+- The top is not signed off. In the closing run R36 the partition passed
+  sign-off, and the top failed on three checks: setup in ``func`` at SS
+  misses by 37.8 ps on the codebook bus into ``u_matcher3``
+  (``cb_data[46]``), through the partition's slow view, after the ECO's
+  slew repair put a small buffer at the head of its long wire (flat timing
+  reads the same path at +15.6 ps); and equiv and rtl find the eight scan
+  inputs of ``u_matcher0`` fed in ``func`` from a flop that the flow chose
+  as the chains' head, where the RTL feeds them from the scan ports. The
+  scan head registers of the RTL and the ECO's timing round answer both;
+  they have been tried on the top's flow (run record of R36 to R38) but not
+  yet in a closing run. The scan inputs, which R34 missed by 51.8 ps, pass
+  in R36.
+- The partition's views read up to 53 ps pessimistic against flat timing at
   an input driven with a sharp edge, because the slow view is written at
   150 ps of input slew (R34: -51.8 ps through the view, -19.8 ps flat, on
-  ``scan_in[0]``). The setup at the partition's outputs through the views
+  ``scan_in[0]``; R36: -37.8 ps through the view, +15.6 ps flat, on
+  ``cb_data[46]`` of ``u_matcher3``). The setup at the partition's outputs through the views
   has not been compared with flat timing path by path in a recorded run.
 - A legal codebook whose shortest prefix has one bit can fall below 50
   amplitudes a cycle. The 64-QAM codebook with the prefixes "0", "10" and

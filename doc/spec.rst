@@ -685,8 +685,18 @@ FIFO, the engine stages, the staging FIFOs, the write FIFO and the APB
 registers. ``test_mode`` forces all gates open.
 
 Each partition has eight chains in the ``clk`` domain. Top chain i (0 to 7)
-runs through chain i of ``u_matcher0`` to ``u_matcher3`` in turn, with the
-top's ``clk`` flops linked in by the flow. Chain 8 holds the ``pclk``
+starts at the scan head register ``scan_head[i]``, which samples
+``scan_in[i]`` in every mode and drives chain i of ``u_matcher0``; it runs
+through ``u_matcher0`` to ``u_matcher3`` in turn and ends on a share of the
+top's ``clk`` flops, which the flow links in after global placement. The
+flow places each head register beside its port and removes the buffers
+that the placer's repair had put between the port and the register, since
+the scan ports sit at the middle of the north edge and get half a cycle in
+``func`` as in ``shift``, while the partitions lie along the south edge
+(R34 missed that half cycle by 51.8 ps on the direct path into
+``u_matcher0``). The register is in the RTL so that the partitions' scan
+inputs agree with it; a head flop chosen by the flow alone (R36) made them
+differ in ``func``. Chain 8 holds the ``pclk``
 flops alone, so no chain crosses between the clocks. In ``shift`` both clocks
 run at 100 MHz and the SRAM enables are held off by ``scan_en`` in
 ``pcdm_sram_128x64``, so chain data cannot write a memory. No chain ends on
@@ -1062,6 +1072,17 @@ places through all three, while the third round on the written database
 left none. A port register's leaf may also lie up to 100 um away when none
 lies within 50 um. R28 was built without these steps, and R21 with the ECO
 as it stood before the top's runs R23 to R28 added theirs.
+
+Then a timing round reads the ECO's own extraction, in a session of its
+own. Where setup in ``func`` at SS misses there, cells on the failing paths
+change threshold or size only, so that no net is split and the wires stay
+where they were routed; hold is repaired to the ECO's margin again, and the
+touched nets are routed, with marker rounds after the route as above. Where
+setup is met the round changes nothing. R36's top ECO read its setup
+repair at +25.7 ps on estimated parasitics for a net that its slew repair
+had split, and at -37.8 ps once routed and extracted; on that database the
+round (R37) made 11 threshold changes and took setup to +26.1 ps, and
+repaired hold back to +10.0 ps with 83 buffers, routed clean.
 
 Timing budgets
 --------------

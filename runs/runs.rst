@@ -95,6 +95,23 @@ R34    pcdm_top      28  33,119    -74.6       -0.21     +7.7      --     --   9
 R34    pcdm_top      28  33,119    -79.5       -0.16     +10.0     0      --   95,374, 82%        daec890, groute
 R34    pcdm_top      28  33,119    -45.4       -0.083    +0.2      0      0    95,374, 82%        daec890, final
 R34    pcdm_top      28  33,119    -51.0       -0.068    +9.2      0      0    95,392, 82%        daec890, ECO
+R35    pcdm_top      28  33,119    -139.2      -38.35    -23.4     --     --   95,127, 82%        7a77c8b, place
+R35    pcdm_top      28  33,119    +21.6       0         +7.7      --     --   95,346, 82%        7a77c8b, tree
+R35    pcdm_top      28  33,119    +20.7       0         +10.0     0      --   95,367, 82%        7a77c8b, groute
+R36    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   10,018, 46%        7a77c8b, place
+R36    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   10,675, 49%        7a77c8b, tree
+R36    pcdm_matcher  28  63,934    +27.7       0         +9.7      0      --   10,707, 49%        7a77c8b, groute
+R36    pcdm_matcher  28  63,934    +4.9        0         -5.8      0      0    10,707, 49%        7a77c8b, final
+R36    pcdm_matcher  28  63,934    +8.4        0         +7.1      0      0    10,763, 49%        7a77c8b, ECO
+R36    pcdm_top      28  33,119    -139.2      -38.35    -23.4     --     --   95,127, 82%        7a77c8b, place
+R36    pcdm_top      28  33,119    +21.6       0         +7.7      --     --   95,346, 82%        7a77c8b, tree
+R36    pcdm_top      28  33,119    +20.7       0         +10.0     0      --   95,367, 82%        7a77c8b, groute
+R36    pcdm_top      28  33,119    -11.2       -0.044    -12.6     0      0    95,367, 82%        7a77c8b, final
+R36    pcdm_top      28  33,119    -37.8       -0.038    +9.6      0      0    95,387, 82%        7a77c8b, ECO
+R37    pcdm_top      28  33,119    +26.1       0         +10.0     0      0    95,396, 82%        401e10c, timing round
+R38    pcdm_top      28  33,135    -52.5       -2.40     -22.4     --     --   95,123, 82%        401e10c, place
+R38    pcdm_top      28  33,135    +19.9       0         -8.0      --     --   95,328, 82%        401e10c, tree
+R38    pcdm_top      28  33,135    +20.2       0         +9.2      0      --   95,383, 82%        401e10c, groute
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -107,6 +124,7 @@ partition), R22 and R23 (the top on the signed-off partition), R24 to R28
 ECO's hold buffers, margins and port registers), R29 to R31 (the
 interleaver change, the views' derates, the ECO's routing and the first
 closure attempt), R32 and R33 (the closing run and the ECO's marker rounds), R34 (the
-closing run of both levels),
+closing run of both levels), R35 to R38 (the scan head, the closing run
+as one command, and the ECO's timing round),
 and the window width. The
 sign-off runs write their figures to ``signoff.csv``.

@@ -17,63 +17,72 @@ two SRAMs in its west third, and the 25 x 25 um keep-out in the north-east
 corner. The M8 and M9 power mesh is left out of the picture.
 
 **Status.** The design is **not signed off**, and release 1.0 has not been
-made. The closing run R34 (record `runs/r34_closing_run.rst`) built both
-levels from a clean clone with an empty build folder: `make signoff` at
-commit b620772, which stopped on three faults of the make rules after the
-partition's ECO had routed clean, then `make signoff` at commit daec890,
-which fixes them, in the same build folder from the partition's ECO on. It
-is therefore not yet the single command that closure asks for.
+made. The closing run R36 (record `runs/r36_closing_run.rst`) is one
+`make signoff` from a clean clone of commit 7a77c8b with an empty build
+folder, the first closing run made as one command. It rebuilt both levels
+from synthesis to GDS with their ECO stages, the partition's views and the
+top on them, and ran `signoff run` on both levels and every own check.
 
-- `pcdm_matcher`: **SIGNOFF PASS** (27 checks), and SIGNOFF PASS under
-  `signoff run --release` as well.
-- `pcdm_top`: **fails one check**, slack: setup in `func` at SS misses by
-  51.8 ps on two paths from `scan_in[0]` into the west partition's first
-  scan flops, read through the partition's slow view. Every other check
-  that had reported when this README was written passed (all but drc);
-  the miss is listed in `signoff/pending`. `signoff run --release` was not
-  run on the top.
-- Own checks: all passed except flat timing, which reads the same scan
-  input path at -19.8 ps in `func` at SS and passes in every other mode and
-  corner. The hand-off build had not finished (its partition views were
-  written, and are byte for byte those that the top was built on).
+- `pcdm_matcher`: **SIGNOFF PASS** (27 checks), the same layout byte for
+  byte as R34's, and SIGNOFF PASS under `signoff run --release` too.
+- `pcdm_top`: **fails three checks**. slack: setup in `func` at SS misses
+  by 37.8 ps on the codebook bus from `u_codebook_store` to
+  `u_matcher3/cb_data[46]`, through the partition's slow view, after the
+  ECO's slew repair put a BUFx2 at the head of the bus's 84 um wire (flat
+  timing reads the path at +15.6 ps). equiv and rtl: the eight scan inputs
+  of `u_matcher0` differ from the RTL in `func`, because the stitch fed
+  them from a functional flop that it had chosen as each chain's head. The
+  scan input paths that R34 missed by 51.8 ps pass. The top's sign-off
+  process was stopped by the kernel's out-of-memory killer during its drc
+  check, when trials of the fixes ran beside it, so it printed no verdict
+  and no report; every other check had reported (22 passed, 3 failed).
+- Own checks: **all pass**, flat timing included (`func` SS setup +8.4 ps,
+  `func` FF hold +7.1 ps); the hand-off build was stopped by hand before the
+  top's views, to give the machine to the trials of the fixes.
 
-Figures below come from R34 unless a row names another run; the README was
-written at the commit that follows daec890 with these records, which changes
-only documents and `signoff/pending`.
+The fixes of both top misses landed after R36 (commit 401e10c): a scan
+head register in the RTL, which the flow places beside each scan input,
+and a timing round of the ECO on its extracted database, which changes
+thresholds and sizes only. They have been tried on the top's flow (R37 and
+R38 in the same record) but not yet in a closing run.
+
+Figures below come from R36 (commit 7a77c8b) unless a row names another
+run; the README was written at a later commit with these records, which
+changes only documents, records and `signoff/pending`.
 
 ## Targets and results
 
 Figures marked (estimate) rest on the SRAM's typical-only timing view or on
 the 1.5 mW taken for each SRAM. The top's sign-off figures that only its
 final report gives (power, clock skew and slew, mutant and coverage
-percentages) had not been written when this README was; they stand as "--"
-and are still to be read from R34's report. Runs are listed in
-`runs/runs.rst`.
+percentages) were not written in R36, whose top sign-off was stopped in
+its drc check; those rows give the check's verdict, or R28's figure where
+named. Runs are listed in `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 in every mode | partition +8.4 ps in `func`, +4609.8 ps in `shift`; top **-51.8 ps** in `func`, on two `scan_in[0]` paths into `u_matcher0` | R34 sign-off |
-| setup at TT and FF | slack >= 0 | partition +240.1 ps and +310.5 ps; top met (its check's only miss is at SS) | R34 sign-off |
-| hold at FF | slack >= 0 | partition +7.1 ps; top +9.2 ps, in `func` and `shift` | R34 sign-off |
-| flat timing, both levels | slack >= 0 | `func` SS setup **-19.8 ps** on the same `scan_in[0]` path (partition->top +22.4 ps); `func` FF hold +7.1 ps (top->partition +45.2 ps, partition->top +27.2 ps); `shift` setup +638.4 ps, hold +9.2 ps | `make flat-timing`, R34 |
-| clock arrival at port registers | within 30 ps of each bus's mean (plan), 50 ps in sign-off | partition 41.3 ps, **not** within the plan's 30 ps; top within 50 ps (check passed) | R34 sign-off |
-| clock slew at TT | at most 60 ps | partition 48.7 ps; top within 60 ps (check passed) | R34 sign-off |
-| sustained rate, lowest of the 16 codebooks | >= 50,000 amplitudes per 1,000 cycles | 54,545, at the 600-bit uniform codebook | R34 sign-off bench, `amps_per_kcycle_lowest` |
-| sustained rate, 570-bit and 600-bit uniform codebooks | >= 50,000 | 57,142 and 54,545 | R34 sign-off bench |
-| output buffer read to output | at most 6 cycles | 5 to 6 over 13,935 reads in 37 runs of sparse, bursty, start-stop and full-rate input at the 90-bit, 300-bit, 570-bit and 600-bit codebooks | `make check-latency`, R34 |
-| block latency, first input beat to first output amplitude | as derived in the specification | 76 cycles at 570 bits and 77 at 600 bits after a core reset; every block of 4 x 512 equals the derivation | `make check-block-latency`, R34 |
-| cells | about 108,000 (estimate of the statement of work) | 63,931 a partition and 33,119 at the top synthesized, 288,843 in all, 2.7 times the estimate; 70,746 placed a partition | R34 |
-| SRAMs | 14, no 256x64 | 14 fakeram7_128x64 (3 a partition, 2 at the top), no 256x64 | `make check-cells`, R34 |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 in every mode | partition +8.4 ps in `func`, +4609.8 ps in `shift`; top **-37.8 ps** in `func`, on `u_codebook_store.cb_data[46]` to `u_matcher3/cb_data[46]` through the slow view | R36 sign-off |
+| setup at TT and FF | slack >= 0 | partition +240.1 ps and +310.5 ps; top met (its check's only miss is at SS) | R36 sign-off |
+| hold | slack >= 0 at every corner | partition +7.1 ps at FF, +15.4 ps at TT, +26.4 ps at SS; top met at every corner in `func` and `shift` (flow after the ECO: +9.6 ps at FF) | R36 sign-off |
+| flat timing, both levels | slack >= 0 | `func` SS setup +8.4 ps (top->partition +15.6 ps, partition->top +27.6 ps); `func` FF hold +7.1 ps (top->partition +11.8 ps, partition->top +26.3 ps); `shift` setup +634.6 ps, hold +10.0 ps at FF | `make flat-timing`, R36 |
+| clock arrival at port registers | within 30 ps of each bus's mean (plan), 50 ps in sign-off | partition 41.3 ps, **not** within the plan's 30 ps; top within 50 ps (check passed) | R36 sign-off |
+| clock slew at TT | at most 60 ps | partition 48.7 ps; top within 60 ps (check passed) | R36 sign-off |
+| sustained rate, lowest of the 16 codebooks | >= 50,000 amplitudes per 1,000 cycles | 54,545, at the 600-bit uniform codebook | R36 sign-off bench, `amps_per_kcycle_lowest` |
+| sustained rate, 570-bit and 600-bit uniform codebooks | >= 50,000 | 57,142 and 54,545 | R36 sign-off bench |
+| output buffer read to output | at most 6 cycles | 5 to 6 over 13,935 reads in 37 runs of sparse, bursty, start-stop and full-rate input at the 90-bit, 300-bit, 570-bit and 600-bit codebooks | `make check-latency`, R36 |
+| block latency, first input beat to first output amplitude | as derived in the specification | 76 cycles at 570 bits and 77 at 600 bits after a core reset; every block of 4 x 512 equals the derivation | `make check-block-latency`, R36 |
+| cells | about 108,000 (estimate of the statement of work) | 63,931 a partition and 33,119 at the top synthesized (sign-off's count of the partition, the flow's of the top), 288,843 in all, 2.7 times the estimate; 70,746 placed a partition; 319,393 in the routed block (four partitions and the top) | R36 |
+| SRAMs | 14, no 256x64 | 14 fakeram7_128x64 (3 a partition, 2 at the top), no 256x64 | `make check-cells`, R36 |
 | window width | 24 to 36 bits, by the rate rule | 28 | `runs/window_width.rst` |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `make check-cells`, R34 |
-| partition outline | at most 23,000 um2, 48% utilization | 123.12 x 182.52 um (22,472 um2), 49.3% | R34 sign-off |
-| top outline, channels | at most 121,000 um2, channels at most 12 um | 524.88 x 225.18 um (118,192 um2), channels 9.98 um | R34, `make check-routed` |
-| keep-out | 25 x 25 um, no cells, no M1 to M5 | empty of cells and of M1 to M5 wires | `make check-routed`, R34 |
-| static IR drop (estimate) | at most 3% per rail (1% a partition, 2% the top) | partition 0.78% (5.48 mV); top 1.64% on VSS (11.5 mV) and 1.36% on VDD; 2.42% in all | R34 sign-off |
-| power in the workload run (estimate) | -- | a partition 29.1 mW; whole block -- (R28: 133.6 mW) | R34 sign-off |
-| DRC, routing | no class beyond a stock block's | partition 0 beyond the stock classes; top: routing passed, drc had not reported; no router marker at either level | R34 sign-off |
-| coverage | 90% of lines and branches | partition 100% and 100%; top passed | R34 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, 20 of 20; top passed, with survivors 92 and 101 in the control draw | R34 sign-off |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `make check-cells`, R36 |
+| partition outline | at most 23,000 um2, 48% utilization | 123.12 x 182.52 um (22,472 um2), 49.3% | R36 sign-off |
+| top outline, channels | at most 121,000 um2, channels at most 12 um | 524.88 x 225.18 um (118,192 um2), channels 9.98 um | R36 flow, `make check-routed` |
+| keep-out | 25 x 25 um, no cells, no M1 to M5 | empty of cells and of M1 to M5 wires | `make check-routed`, R36 |
+| static IR drop (estimate) | at most 3% per rail (1% a partition, 2% the top) | partition 0.78% (5.48 mV); top 1.64% on VSS (11.5 mV) and 1.36% on VDD; 2.42% in all | R36 sign-off |
+| power in the workload run (estimate) | -- | a partition 29.1 mW; whole block not written in R36 (R28: 133.6 mW) | R36 sign-off |
+| DRC, routing | no class beyond a stock block's | partition 0 beyond the stock classes; top: routing passed, drc not finished (stopped); no router marker at either level | R36 sign-off |
+| coverage | 90% of lines and branches | partition 100% and 100%; top passed | R36 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | partition 93% and 100% in control; top passed, with survivors 92 and 101 in the control draw | R36 sign-off |
 
 ## What is closed and what is open
 
@@ -90,43 +99,57 @@ Closed:
 - The whole RTL at full size. The testbench passes all its sign-off runs on
   the RTL and the routed netlists and reaches the coverage and mutant bars
   at both levels.
-- The partition, signed off in R34 by a whole `signoff run` and by
-  `signoff run --release`, both SIGNOFF PASS.
+- The partition, signed off in R34 and again in R36 (the same layout byte
+  for byte) by a whole `signoff run`, SIGNOFF PASS, and by
+  `signoff run --release` in R34 and R36, SIGNOFF PASS (28 checks).
+- `make signoff` as one command from a clean clone (R36, commit 7a77c8b).
 - The interleaver's output latency under sparse, bursty and start-stop
   input (5 to 6 cycles over 37 runs), and its `out_ready` fanout.
-- Flat hold: the -2.7 ps of R28 and R21 into `u_matcher0/q_data_in` is
-  +7.1 ps at FF in R34, with +45.2 ps on that crossing; the partition's views
-  carry the derates that hid it.
+- Flat timing at both levels: every mode and corner passes in R36 (`func`
+  SS setup +8.4 ps, `func` FF hold +7.1 ps); the -2.7 ps of flat hold in
+  R28 and R21 and the -19.8 ps of flat setup in R34 are closed.
+- The scan inputs' paths, which R34 missed by 51.8 ps through the views:
+  they pass in R36.
 - The ECO: hold repair with the HB2 to HB4 delay cells, and each round of
-  repair at the route's markers in a session of its own. In R34 the first
-  route was clean at both levels.
+  repair at the route's markers in a session of its own. In R34 and R36 the
+  first route was clean at both levels.
 - The project's own checks, each seen to fail on a damaged input: scan
   shift through every chain of both routed netlists, the four-state run on
   the RTL and both netlists, the read-to-output and block latency, the
   input queue's reserve against the q_ready loop, the cell mix, the
   floorplan and routed-floorplan check, flat timing, and the hand-off SDC
-  check. All that ran in R34 passed except flat timing (below); the
-  hand-off build had not finished.
+  check. All that ran in R36 passed; the hand-off build was stopped before
+  its end.
 
 Open (`signoff/pending` and below):
 
-- **The top is not signed off.** Setup in `func` at SS misses by 51.8 ps
-  on two paths from `scan_in[0]` into the west partition's first scan flops
-  through the partition's slow view, and by 19.8 ps in flat timing. The
-  scan ports sit at the middle of the north edge, get half a cycle in
-  `func`, and every chain enters `u_matcher0`, the partition farthest west,
-  first: the top's wire takes 172 ps. Entering each chain at the partition
-  nearest the ports, or starting it at a top flop beside the port, removes
-  the miss; it needs a new top run. This was the first attempt on the path.
-- `make signoff` has not yet passed as one command: R34 took two, with the
-  make rules' faults fixed between them (commit daec890). The closing run
-  and the release run of release 1.0 are still to be made, as one command
-  from a clean clone, and `signoff run --release` on the top with it.
-- The hand-off build (`make handoff`) had not finished in R34 when this
-  README was written, so its SDC check and the file list are still to come.
-- The partition's stage figures in R34 equal R21's and not R29 to R32's,
-  from global routing on, with the same settings and threads; the cause
-  has not been traced. The ECO absorbed the difference in both sets.
+- **The top is not signed off.** In R36 it failed slack (setup in `func` at
+  SS, -37.8 ps on the codebook bus into `u_matcher3`, after the ECO's slew
+  repair) and equiv and rtl (the stitch's head flop fed `u_matcher0/scan_in`
+  from a functional flop). Both fixes landed in commit 401e10c: the scan
+  head register in the RTL, and the ECO's timing round, which on R36's
+  routed top (R37) took setup to +26.1 ps and hold to +10.0 ps by 11
+  threshold changes and 83 hold buffers, routed clean. The top's flow on
+  them (R38) reached global routing at +20.2 ps of setup and +9.2 ps of
+  hold, with the scan inputs at +409 ps at placement; its detailed route was
+  still running when this README was written. The next closing run, one
+  `make signoff` from a clean clone of that commit or a later one, decides
+  them; for the scan inputs' path this is the third attempt, for the bus
+  path the second.
+- The top's drc and its final report in R36: its sign-off was stopped by
+  the out-of-memory killer during drc, with trials and a CI pre-check
+  beside it, so the top's power, clock skew and slew figures come from
+  R28 or stand as the checks' verdicts. Later sign-off runs of the top
+  must not share the machine's memory with other flows.
+- Release 1.0: its run, `make signoff` from a clean clone of the release
+  commit and `signoff run --release` on both levels, follows the closing
+  run.
+- The hand-off build (`make handoff`) has not yet run to its end: in R36 it
+  was stopped by hand after the partition's views and stand-alone SDC, so
+  the top's views, the SDC check and the file list are still to come.
+- The partition's stage figures in R34 and R36 equal R21's and not R29 to
+  R32's, from global routing on, with the same settings and threads; the
+  cause has not been traced. The ECO absorbed the difference in both sets.
 - A header or store write to a codebook can be taken while the only block
   of that codebook is on its way into a partition, which then maps it with
   the new header (RTL fault, bench run `test=single_block`, 1 of 24 writes).
@@ -195,9 +218,12 @@ The flow, one stage a script with a checkpoint each, under `build/LEVEL/`
 `make signoff` runs all of it from a clean checkout, then `signoff run` on
 both levels and the own checks (`scripts/signoff_all.sh`), with the
 partition's sign-off beside the top's flow and the own checks and the
-hand-off build beside the top's sign-off. In R34 the partition took 2 h 20 min to its ECO
-(with a CI pre-check beside it), the top 1 h 40 min from its floorplan to its
-ECO, and the top's sign-off about an hour.
+hand-off build beside the top's sign-off. In R36 the partition took
+2 h 30 min from synthesis to its views, the top 1 h 24 min from synthesis to
+its ECO's GDS, and the top's sign-off over an hour before its drc check
+(which takes about 50 minutes more at a top). The top's sign-off takes
+8.4 GB: run nothing large beside it (R36's was stopped by the
+out-of-memory killer).
 
 The hand-off views, built by `make handoff` from each level's routed ECO
 database (sizes and checksums are in the run record, not here):
