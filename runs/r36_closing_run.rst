@@ -253,14 +253,21 @@ stage   setup WNS  hold WNS   cell area
 place   -52.5 ps   -22.4 ps   95,123 um2, 82%
 tree    +19.9 ps   -8.0 ps    95,328 um2, 82%
 groute  +20.2 ps   +9.2 ps    95,383 um2, 82%
+final   -17.1 ps   -3.9 ps    95,383 um2, 82%
 ======  =========  =========  ===============
 
 The placement differs from R36's (its worst setup -52.5 ps against
 -139.2 ps). Hold repair after the tree left 8.0 ps (RSZ-0064, 71 buffers),
 and the repair at global routing closed it. Global routing had no
-overflow. Detailed routing was still running when this record was
-written; the final database, the ECO with its timing round and a sign-off
-run on this top are still to come.
+overflow, and detailed routing left no marker. From global routing to the
+final database setup lost 37.3 ps, as in R36 (31.9 ps), on the same kind
+of paths: lane outputs into ``u_matcher2`` and ``u_matcher3`` (-17.1 ps and
+-10.5 ps) and the codebook bus into ``u_matcher3`` (-8.8 ps). The ECO with
+its timing round was running when this record was written; its result and
+a sign-off run on this top are still to come. The drift of about 35 ps
+either way on these crossings is larger than the top's repair margin of
+20 ps before routing; the partition's slow view, which takes every input
+at 150 ps of slew, reads them 30 to 50 ps worse than flat timing does.
 
 Before and after
 ----------------

@@ -112,6 +112,7 @@ R37    pcdm_top      28  33,119    +26.1       0         +10.0     0      0    9
 R38    pcdm_top      28  33,135    -52.5       -2.40     -22.4     --     --   95,123, 82%        401e10c, place
 R38    pcdm_top      28  33,135    +19.9       0         -8.0      --     --   95,328, 82%        401e10c, tree
 R38    pcdm_top      28  33,135    +20.2       0         +9.2      0      --   95,383, 82%        401e10c, groute
+R38    pcdm_top      28  33,135    -17.1       -0.041    -3.9      0      0    95,383, 82%        401e10c, final
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the

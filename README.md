@@ -131,11 +131,20 @@ Open (`signoff/pending` and below):
   routed top (R37) took setup to +26.1 ps and hold to +10.0 ps by 11
   threshold changes and 83 hold buffers, routed clean. The top's flow on
   them (R38) reached global routing at +20.2 ps of setup and +9.2 ps of
-  hold, with the scan inputs at +409 ps at placement; its detailed route was
-  still running when this README was written. The next closing run, one
+  hold, with the scan inputs at +409 ps at placement, and its final
+  database at -17.1 ps and -3.9 ps, on lane and codebook bus paths into
+  the east partitions; its ECO was still running when this README was
+  written. The next closing run, one
   `make signoff` from a clean clone of that commit or a later one, decides
   them; for the scan inputs' path this is the third attempt, for the bus
   path the second.
+- The top's crossings into the east partitions (lane outputs and the
+  codebook bus) lose 32 to 37 ps of setup from global routing to the final
+  database (R36, R38), more than the top's repair margin of 20 ps before
+  routing, and read 30 to 53 ps worse through the partition's slow view
+  than in flat timing. The ECO and its timing round absorb it after
+  routing; a larger margin or a view written at a sharper input slew has
+  not been tried.
 - The top's drc and its final report in R36: its sign-off was stopped by
   the out-of-memory killer during drc, with trials and a CI pre-check
   beside it, so the top's power, clock skew and slew figures come from
