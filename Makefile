@@ -368,7 +368,7 @@ handoff_session = mkdir -p $(dir $(5) $(6)); start=$$(date +%s); \
 
 HANDOFF_VIEWS := $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib) \
   $(HANDOFF_NAME).v $(HANDOFF_NAME)_pg.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc) $(HANDOFF_NAME).odb
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(mode)_$(corner).sdc)) $(HANDOFF_NAME).odb
 HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/handoff/$(mode)_$(corner).log)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_LOGS)/project/$(mode)_$(corner).log))
 
@@ -437,14 +437,22 @@ $(HANDOFF_NAME)_%.lib: $(HANDOFF_OUT)/inputs.txt
 $(HANDOFF_NAME).lef: $(HANDOFF_NAME)_slow.lib
 	@test -s $@
 
-$(HANDOFF_NAME)_%.sdc: $(HANDOFF_OUT)/inputs.txt
-	@$(call handoff_step,sdc_$*,$(HANDOFF_BLOCK_ENV) SIGNOFF_MODE=$* HANDOFF_SDC=$@ $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
+# One SDC a mode and corner: sign-off's helper picks the port delays'
+# reference register in a session of one corner, and its pick differs from
+# corner to corner (R36's partition: one SDC for both corners read the fast
+# or the slow setup 4.1 to 4.9 ps off)
+define handoff_sdc_rule
+$(HANDOFF_NAME)_$(1)_$(2).sdc: $(HANDOFF_OUT)/inputs.txt
+	@$$(call handoff_step,sdc_$(1)_$(2),$(HANDOFF_BLOCK_ENV) SIGNOFF_MODE=$(1) HANDOFF_SDC_CORNER=$(2) HANDOFF_SDC=$$@ \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # Timing with the hand-off SDC at every corner, with the project's SDC at
 # the corners that the SDC check compares
 define handoff_session_rules
-$(HANDOFF_LOGS)/handoff/$(1)_$(2).log: $(HANDOFF_NAME)_$(1).sdc $(HANDOFF_NAME).v $(HANDOFF_NAME)_$(2).spef
-	@{ $$(call handoff_session,handoff,$(1),$(2),$(HANDOFF_NAME)_$(1).sdc,$$@,$(HANDOFF_OUT)/timing/$(1)_$(2)); } \
+$(HANDOFF_LOGS)/handoff/$(1)_$(2).log: $(HANDOFF_NAME)_$(1)_$(2).sdc $(HANDOFF_NAME).v $(HANDOFF_NAME)_$(2).spef
+	@{ $$(call handoff_session,handoff,$(1),$(2),$(HANDOFF_NAME)_$(1)_$(2).sdc,$$@,$(HANDOFF_OUT)/timing/$(1)_$(2)); } \
 	  | tee -a $(HANDOFF_LOGS)/times.txt
 
 $(HANDOFF_LOGS)/project/$(1)_$(2).log: $(HANDOFF_NAME).v $(HANDOFF_NAME)_$(2).spef
@@ -488,9 +496,12 @@ HANDOFF_FAULT_DIR := build/handoff_fault/$(LEVEL)
 
 handoff-fault:
 	@rm -rf $(HANDOFF_FAULT_DIR); mkdir -p $(HANDOFF_FAULT_DIR)
-	python3 tests/cases/handoff_sdc_fault.py $(HANDOFF_NAME)_func.sdc $(HANDOFF_FAULT_PORT) 450 $(HANDOFF_FAULT_DIR)/$(DESIGN_NAME)_func.sdc
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  python3 tests/cases/handoff_sdc_fault.py $(HANDOFF_NAME)_func_$$corner.sdc $(HANDOFF_FAULT_PORT) 450 \
+	    $(HANDOFF_FAULT_DIR)/$(DESIGN_NAME)_func_$$corner.sdc || exit 1; \
+	done
 	@for corner in $(HANDOFF_CHECK_CORNERS); do \
-	  ( $(call handoff_session,handoff,func,$$corner,$(HANDOFF_FAULT_DIR)/$(DESIGN_NAME)_func.sdc,$(HANDOFF_FAULT_DIR)/func_$$corner.log,$(HANDOFF_FAULT_DIR)/func_$$corner) ) & \
+	  ( $(call handoff_session,handoff,func,$$corner,$(HANDOFF_FAULT_DIR)/$(DESIGN_NAME)_func_$$corner.sdc,$(HANDOFF_FAULT_DIR)/func_$$corner.log,$(HANDOFF_FAULT_DIR)/func_$$corner) ) & \
 	done; wait
 	! python3 scripts/handoff_sdc_check.py $(DESIGN_NAME) --handoff $(HANDOFF_FAULT_DIR) --project $(HANDOFF_LOGS)/project \
 	  --modes func --corners $(HANDOFF_CHECK_CORNERS) | tee $(HANDOFF_FAULT_DIR)/check.out

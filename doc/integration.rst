@@ -187,11 +187,14 @@ SPEF           ``LEVEL_slow.spef``, ``_typical.spef`` and ``_fast.spef``. The
                kit has one set of extraction rules, so the three are one
                extraction, as in sign-off: the slow and fast files carry no
                maximum or minimum RC of their own.
-SDC            ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, written by the
-               timer from the constrained final database, with every port
-               delay a plain number against its clock and the register
-               clock pin that the sign-off's mean arrival chose. They need
-               no helper of the sign-off installation.
+SDC            ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and
+               ``shift`` and the three corners, written by the timer from
+               the constrained final database, with every port delay a
+               plain number against its clock and the register clock pin
+               nearest the mean clock arrival at that corner, the register
+               that the sign-off's own session of the corner takes. A file
+               for each corner, because that register differs between
+               corners. They need no helper of the sign-off installation.
 database       ``LEVEL.odb``
 timing         ``timing/``: worst paths, WNS and TNS for each mode and
                corner, read with the stand-alone SDC on the hand-off netlist
@@ -202,11 +205,12 @@ IR             ``ir/``: the static drop report and drop map of each rail at
                the typical corner
 =============  ==============================================================
 
-The hand-off build checks its own SDC: each mode's stand-alone SDC, read
-into a fresh session on the hand-off netlist and SPEF, must give the worst
-setup and hold slack of the project's SDC at the slow and fast corners
-within 1 ps (``timing/sdc_check.txt``). The check is seen to fail on a copy
-of the SDC with one input delay moved by 450 ps (``make handoff-fault``).
+The hand-off build checks its own SDC: the stand-alone SDC of each mode
+at the slow and fast corners, read into a fresh session on the hand-off
+netlist and SPEF, must give the worst setup and hold slack of the
+project's SDC within 1 ps (``timing/sdc_check.txt``). The check is seen to
+fail on a copy of the SDC with one input delay moved by 450 ps
+(``make handoff-fault``).
 
 ==========  ===================  ==============================================
 corner      cells                used for

@@ -1,14 +1,21 @@
-# Stand-alone SDC of one level and mode: the project's SDC as the timer
-# holds it on the routed database, each port delay a plain number against
-# the register clock pin that the sign-off helper chose as the mean clock
-# arrival at the slow and fast corners
+# Stand-alone SDC of one level, mode and corner: the project's SDC as the
+# timer holds it on the routed database, each port delay a plain number
+# against the register clock pin that the sign-off helper chooses as the
+# mean clock arrival in a session of that corner alone, as sign-off's own
+# sessions are. Loaded with several corners, the helper picks the register
+# nearest the mean at all of them, which sign-off does not: one SDC for the
+# slow and fast corners read R36's partition 4.1 to 4.9 ps off in setup.
 
 set final [file rootname $::env(FINAL_ODB)]
 set mode $::env(SIGNOFF_MODE)
 set out $::env(HANDOFF_SDC)
 
 read_db $final.odb
+# load.tcl reads one corner's Liberty in a view session; the SDC itself
+# must not see a view session, which leaves out the driving cells
+set ::env(VIEW_CORNER) $::env(HANDOFF_SDC_CORNER)
 source flow/scripts/load.tcl
+unset ::env(VIEW_CORNER)
 source scripts/handoff_gates.tcl
 foreach corner $corners {
   read_spef -corner $corner $final.spef
@@ -59,8 +66,10 @@ if {![regexp {set_input_delay[^\n]*-reference_pin} $text]} {
 }
 
 set file [open $out w]
-puts $file "# $::env(DESIGN_NAME), $mode mode: the project's constraints as the timer read them on the"
-puts $file "# routed database, in ps and fF, for sta or openroad with the hand-off netlist and SPEF."
+puts $file "# $::env(DESIGN_NAME), $mode mode, $::env(HANDOFF_SDC_CORNER) corner: the project's constraints as the timer"
+puts $file "# read them on the routed database, in ps and fF, for sta or openroad with the hand-off netlist"
+puts $file "# and this corner's Liberty and SPEF. The port delays' reference register is the one nearest the"
+puts $file "# mean clock arrival at this corner, so each corner has its own file."
 puts $file "# Clocks are propagated."
 if {$gates_open} {
   puts $file "# test_mode holds the SE pins of the $held clock gates at 1 here, and OpenSTA passes no rising"

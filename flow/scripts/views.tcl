@@ -60,15 +60,20 @@ proc check_margins {ports} {
   foreach port $ports {
     foreach rf {rise fall} {
       foreach {check side} {hold min setup max} {
-        foreach end [find_timing_paths -path_delay $side -${rf}_from [get_ports $port]] {
-          if {![$end is_check] && ![$end is_gated_clock]} {
+        # Every endpoint, since the widest margin need not be the worst
+        # slack where a port reaches several registers (the top's APB)
+        foreach end [find_timing_paths -path_delay $side -${rf}_from [get_ports $port] \
+          -group_path_count 100000 -endpoint_path_count 1] {
+          if {(![$end is_check] && ![$end is_gated_clock]) || [$end target_clk] eq "NULL"} {
             continue
           }
           set clock [sta::time_sta_ui [$end target_clk_delay]]
           set data [sta::time_sta_ui [$end data_arrival_time]]
           set own [sta::time_sta_ui [$end margin]]
           set margin [expr {$check eq "hold" ? $clock - $data + $own : $data - $clock + $own}]
-          set key [list $port $check $rf]
+          # The view relates each check to its clock's port, which bears the
+          # clock's name at both levels
+          set key [list $port $check $rf [get_name [$end target_clk]]]
           if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
             dict set margins $key $margin
           }
@@ -100,9 +105,32 @@ proc output_arrivals {side} {
   return $arrivals
 }
 
-# Data counts from the clock's edge, as in the tool's own search
+# Data counts from the edge of the clock that captures it, as in the tool's
+# own search. The top's APB inputs and its pclk scan input belong to pclk,
+# whose input delays the sign-off helper does not let another clock's
+# replace. A port that reaches no register check keeps its delay: the view
+# has no check value of it to take again.
+proc capture_clock {port} {
+  foreach end [find_timing_paths -path_delay max -from [get_ports $port]] {
+    if {[$end is_check] && [$end target_clk] ne "NULL"} {
+      return [get_name [$end target_clk]]
+    }
+  }
+  return ""
+}
+set inputs_by_clock [dict create]
+foreach port $data_inputs {
+  dict lappend inputs_by_clock [capture_clock $port] $port
+}
 unset_input_delay [get_ports $data_inputs]
-set_input_delay 0 -clock clk [get_ports $data_inputs]
+dict for {clock ports} $inputs_by_clock {
+  if {$clock eq ""} {
+    puts "View $corner: [llength $ports] data inputs reach no register check"
+    continue
+  }
+  set_input_delay 0 -clock $clock [get_ports $ports]
+  puts "View $corner: [llength $ports] data inputs count from $clock"
+}
 set derated [check_margins $data_inputs]
 unset_timing_derate
 set nominal [check_margins $data_inputs]
@@ -126,8 +154,26 @@ if {$corner ne "slow"} {
 set file [open $lib]
 set lines [split [read $file] "\n"]
 close $file
+# Checks are taken again against the core clock only, at the inputs that
+# reach a register check of it. The top's APB inputs, whose checks the tool
+# relates to pclk, have 4 ns budgets at 100 MHz; there the tool's own search
+# gave other values than the one above (apb_penable hold: 29.2 ps against
+# -86.2 ps at the fast corner, R36's top). The top's resets reach only
+# their synchronizers under a maximum delay, which is no register check.
+# Those checks stay as the tool wrote them, at nominal delay.
+set retaken_clocks {clk}
+set retaken_ports [dict create]
+foreach clock $retaken_clocks {
+  if {[dict exists $inputs_by_clock $clock]} {
+    foreach port [dict get $inputs_by_clock $clock] {
+      dict set retaken_ports $port 1
+    }
+  }
+}
+set kept 0
 set pin ""
 set type ""
+set related ""
 set value_rf ""
 set limited 0
 set replaced 0
@@ -137,6 +183,7 @@ set out {}
 foreach line $lines {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
   regexp {^\s*timing_type : (\w+);} $line -> type
+  regexp {^\s*related_pin : "([^"]+)";} $line -> related
   # A bus group's own direction line is not a pin's; supply pins are not
   # in the list
   if {[regexp {^\s*bus\(} $line]} {
@@ -158,14 +205,16 @@ foreach line $lines {
         set line "${indent}values(\"$values\");"
         incr shifted
       }
+    } elseif {$related ni $retaken_clocks || ![dict exists $retaken_ports $pin]} {
+      incr kept
     } else {
-      set key [list $pin $check $value_rf]
+      set key [list $pin $check $value_rf $related]
       if {![dict exists $derated $key] || ![dict exists $nominal $key]} {
-        error "no $check path from $pin ($value_rf) for the view's check"
+        error "no $check path from $pin ($value_rf) to $related for the view's check"
       }
       set apart [expr {max($apart, abs([dict get $nominal $key] - $values))}]
       if {abs([dict get $nominal $key] - $values) > 0.5} {
-        error [format "%s %s %s: %.2f ps against the tool's %.2f ps" $pin $check $value_rf \
+        error [format "%s %s %s %s: %.2f ps against the tool's %.2f ps" $pin $check $value_rf $related \
           [dict get $nominal $key] $values]
       }
       set line [format {%svalues("%.5f");} $indent [dict get $derated $key]]
@@ -187,6 +236,7 @@ puts -nonewline $file [join $out "\n"]
 close $file
 puts [format "View %s: %d check values derated (the tool's own within %.3f ps), %d output tables moved to the earliest arrival" \
   $corner $replaced $apart $shifted]
+puts "View $corner: $kept check values kept at the tool's nominal delay (other clocks than [join $retaken_clocks {, }], or no register check)"
 puts "View $corner: $limited data inputs limited to $input_slew_budget ps"
 
 # The abstract obstructs every occupied layer over the whole outline. Areas

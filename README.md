@@ -244,7 +244,7 @@ database (sizes and checksums are in the run record, not here):
 | Liberty, each corner written in a session of its own | `pcdm_matcher_{slow,typical,fast}.lib` | `pcdm_top_{slow,typical,fast}.lib` |
 | Verilog netlist, and a copy with supply pins | `pcdm_matcher.v`, `pcdm_matcher_pg.v` | `pcdm_top.v`, `pcdm_top_pg.v`, partitions as instances |
 | SPEF: slow with maximum RC, fast with minimum RC, typical | `pcdm_matcher_{slow,fast,typical}.spef` | `pcdm_top_{slow,fast,typical}.spef` |
-| stand-alone SDC by mode, every port delay a number | `pcdm_matcher_{func,shift}.sdc` | `pcdm_top_{func,shift}.sdc` |
+| stand-alone SDC by mode and corner, every port delay a number | `pcdm_matcher_{func,shift}_{slow,typical,fast}.sdc` | `pcdm_top_{func,shift}_{slow,typical,fast}.sdc` |
 | database | `pcdm_matcher.odb` | `pcdm_top.odb` |
 | timing: worst paths, WNS and TNS by mode and corner, clock latency and skew at the ports | `timing/` | `timing/`, and flat timing in `timing/flat/` |
 | static IR report and drop map per rail | `ir/` | `ir/` |
