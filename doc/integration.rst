@@ -179,7 +179,12 @@ LEF            ``LEVEL.lef``, the abstract with pins, obstructions and the
                supply pins. The top's opens the keep-out on M1 to M5.
 Liberty        ``LEVEL_slow.lib``, ``_typical.lib`` and ``_fast.lib``, each
                written in an OpenROAD session with that corner alone. The
-               top's rest on the partition's hand-off views.
+               top's rest on the partition's hand-off views. The setup and
+               hold values of inputs captured by ``clk`` are taken again
+               with the derates in force; those of the top's APB inputs
+               (``pclk``) and resets (a maximum delay to their
+               synchronizers, no register check) are the timer's own, at
+               nominal delay.
 netlist        ``LEVEL.v``, the final netlist (the top's with the partitions
                as instances of ``pcdm_matcher``), and ``LEVEL_pg.v`` with
                the supply pins

@@ -33,7 +33,8 @@ proc func_setup_wns {} {
 set wns [func_setup_wns]
 if {$wns >= 0} {
   puts [format "ECO timing: setup %+.1f ps in func at the slow corner, nothing to repair" $wns]
-  return
+  # The script is run, not sourced: return outside a procedure is an error
+  exit 0
 }
 puts [format "ECO timing: setup %+.1f ps in func at the slow corner, repair by sizing" $wns]
 
