@@ -8,9 +8,9 @@ Interface document, and the design and its budgets in the specification.
 This page gives what the chip has to provide around the block and what the
 block assumes of it.
 
-The figures come from the closing runs R34 and R36, whose partitions are
-the same layout byte for byte; the partition passed sign-off in both, and
-the top failed in both (Open limitations). Every figure
+The figures come from the closing runs R34, R36 and R39, whose partitions
+are the same layout byte for byte. R39 signed both levels off (SIGNOFF
+PASS at the partition and the top); its top is the one handed off. Every figure
 below names the run it comes from. Figures that rest on the SRAM's typical-only timing view or on
 the partition's abstract are marked as estimates.
 
@@ -105,9 +105,9 @@ sign-off, the means are:
 ===========================================  ========  ========  ========  ====
 registers                                    SS (ps)   TT (ps)   FF (ps)   run
 ===========================================  ========  ========  ========  ====
-top registers on ``clk``                     419.5     313.0     253.2     R28
-top registers on ``pclk``                    199.5     144.8     114.6     R28
-partition registers on its ``clk``           313.9     229.6     183.0     R34
+top registers on ``clk``                     411.0     307.1     248.3     R39
+top registers on ``pclk``                    199.1     144.3     114.2     R39
+partition registers on its ``clk``           313.9     229.6     183.0     R39
 ===========================================  ========  ========  ========  ====
 
 Inside each partition the tree is built from its own clock pin. With a
@@ -125,9 +125,9 @@ registers (estimated parasitics).
 ==================================  ==========  ===========  ========
 figure                              top         partition    runs
 ==================================  ==========  ===========  ========
-clock skew at SS                    104 ps      62 ps        R28, R21
-port registers, farthest from mean  44.0 ps     41.5 ps      R28, R21
-worst clock slew at TT (limit 60)   51.7 ps     48.7 ps      R28, R21
+clock skew at SS                    69 ps       62 ps        R39
+port registers, farthest from mean  28.9 ps     41.3 ps      R39
+worst clock slew at TT (limit 60)   40.8 ps     48.7 ps      R39
 ``clk`` pin capacitance             --          about 19 fF  R21
 ==================================  ==========  ===========  ========
 
@@ -273,17 +273,19 @@ drops of the two levels add.
 ============  =======  ========================  ====
 level         share    static drop               run
 ============  =======  ========================  ====
-partition     1%       0.78% (5.48 mV)           R34
-top           2%       1.64% (11.5 mV, VSS)      R34
-block         3%       2.42%                     R34
+partition     1%       0.78% (5.48 mV)           R39
+top           2%       1.65% (11.5 mV, VSS)      R39
+block         3%       2.43%                     R39
 ============  =======  ========================  ====
 
 These figures hold under the following assumptions, and they are estimates
 for the reasons given.
 
 - The drop is taken at the typical corner (0.70 V) at the power of the
-  bench's workload run: 29.1 mW a partition (R34) and 133.6 mW for the
-  whole block (R28).
+  bench's workload run: 29.1 mW a partition and 133.8 mW for the whole
+  block (R39). The hand-off's own drop maps (``ir/``) take the timer's
+  vectorless activity instead, 237 mW for the block, and read the top at
+  2.14% on VSS and 1.81% on VDD (R39).
 - Each 128x64 SRAM is taken at 1.5 mW, a figure from the statement of work,
   not from a model of the macro.
 - The top's drop reaches the partitions' M6 pins, with each partition's
@@ -452,18 +454,10 @@ or stopped. They leave when the input brings the rest of the run or when
 Open limitations
 ----------------
 
-- The top is not signed off. In the closing run R36 the partition passed
-  sign-off, and the top failed on three checks: setup in ``func`` at SS
-  misses by 37.8 ps on the codebook bus into ``u_matcher3``
-  (``cb_data[46]``), through the partition's slow view, after the ECO's
-  slew repair put a small buffer at the head of its long wire (flat timing
-  reads the same path at +15.6 ps); and equiv and rtl find the eight scan
-  inputs of ``u_matcher0`` fed in ``func`` from a flop that the flow chose
-  as the chains' head, where the RTL feeds them from the scan ports. The
-  scan head registers of the RTL and the ECO's timing round answer both;
-  they have been tried on the top's flow (run record of R36 to R38) but not
-  yet in a closing run. The scan inputs, which R34 missed by 51.8 ps, pass
-  in R36.
+- The top's hold margin after extraction is 5.4 ps at FF (R39), on an
+  interleaver path inside the top, against the ECO's 10 ps target; flat
+  timing reads the same figure.
+- Release 1.0 has not been made (the release run follows).
 - The partition's views read up to 53 ps pessimistic against flat timing at
   an input driven with a sharp edge, because the slow view is written at
   150 ps of input slew (R34: -51.8 ps through the view, -19.8 ps flat, on
@@ -475,7 +469,7 @@ Open limitations
   "11" at B = 450 gives about 38,100 amplitudes per 1,000 cycles by a model
   of the specification (design review AR-1). No codebook of the project is
   affected, and the lowest of the 16 measured is 54,545 (bench
-  ``test=codebooks``, and the sign-off bench of R34). Software must not load
+  ``test=codebooks``, and the sign-off benches of R34 and R39). Software must not load
   such a codebook where the full rate is needed.
 - A header or store write to a codebook can be taken while the only block
   of that codebook is on its way from the distributor into a partition's
@@ -488,5 +482,9 @@ Open limitations
   than a run of 16 blocks.
 - Flat timing in ``shift`` leaves out the registers behind clock gates
   whose test enable is held at 1, which OpenSTA does not clock.
-- The clock arrival at each bus's port registers spreads 41 to 44 ps from
-  the bus's mean (R34), inside sign-off's 50 ps but above the plan's 30 ps.
+- The clock arrival at the partition's port registers spreads 41.3 ps from
+  each bus's mean (R39), inside sign-off's 50 ps but above the plan's
+  30 ps; the top's spreads 28.9 ps.
+- The top's hand-off Liberty keeps the timer's own check values at the APB
+  inputs and the resets, at nominal delay; only the inputs captured by
+  ``clk`` are derated again.

@@ -113,6 +113,17 @@ R38    pcdm_top      28  33,135    -52.5       -2.40     -22.4     --     --   9
 R38    pcdm_top      28  33,135    +19.9       0         -8.0      --     --   95,328, 82%        401e10c, tree
 R38    pcdm_top      28  33,135    +20.2       0         +9.2      0      --   95,383, 82%        401e10c, groute
 R38    pcdm_top      28  33,135    -17.1       -0.041    -3.9      0      0    95,383, 82%        401e10c, final
+R39    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   10,018, 46%        16e02d0, place
+R39    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   10,675, 49%        16e02d0, tree
+R39    pcdm_matcher  28  63,934    +27.7       0         +9.7      0      --   10,707, 49%        16e02d0, groute
+R39    pcdm_matcher  28  63,934    +4.9        0         -5.8      0      0    10,707, 49%        16e02d0, final
+R39    pcdm_matcher  28  63,934    +8.4        0         +7.1      0      0    10,763, 49%        16e02d0, ECO
+R39    pcdm_top      28  33,135    -52.5       -2.40     -22.4     --     --   95,123, 82%        16e02d0, place
+R39    pcdm_top      28  33,135    +19.9       0         -8.0      --     --   95,328, 82%        16e02d0, tree
+R39    pcdm_top      28  33,135    +20.2       0         +9.2      0      --   95,383, 82%        16e02d0, groute
+R39    pcdm_top      28  33,135    -17.1       -0.041    -3.9      0      0    95,383, 82%        16e02d0, final
+R39    pcdm_top      28  33,135    +24.3       0         +5.4      0      0    95,396, 82%        16e02d0, ECO
+R40    pcdm_top      28  33,135    +24.3       0         +5.4      0      0    95,396, 82%        401e10c, ECO
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -126,6 +137,7 @@ ECO's hold buffers, margins and port registers), R29 to R31 (the
 interleaver change, the views' derates, the ECO's routing and the first
 closure attempt), R32 and R33 (the closing run and the ECO's marker rounds), R34 (the
 closing run of both levels), R35 to R38 (the scan head, the closing run
-as one command, and the ECO's timing round),
+as one command, and the ECO's timing round), R39 and R40 (the closing run
+that signs both levels off, and the hand-off build's fixes),
 and the window width. The
 sign-off runs write their figures to ``signoff.csv``.

@@ -15,17 +15,18 @@ pcdm_matcher,synth_cells,63931
 pcdm_matcher,timed_endpoints,40677
 pcdm_matcher,wire_length_um,405068
 pcdm_top,bench_amps_per_kcycle,57142
+pcdm_top,bench_amps_per_kcycle_lowest,54545
 pcdm_top,bench_amps_per_kcycle_uniform,54545
-pcdm_top,cell_area_um2,4591.66
+pcdm_top,cell_area_um2,4732.74
 pcdm_top,core_area_um2,116577
 pcdm_top,die_area_um2,118192
 pcdm_top,excepted_endpoints,1772
 pcdm_top,exceptions,8
-pcdm_top,hold_slack_ns,0.006337
+pcdm_top,hold_slack_ns,0.005378
 pcdm_top,max_delays_ns,1
 pcdm_top,period_ns,1
-pcdm_top,power_mw,133.639
-pcdm_top,setup_slack_ns,0.024626
-pcdm_top,synth_cells,32271
-pcdm_top,timed_endpoints,19424
-pcdm_top,wire_length_um,391535
+pcdm_top,power_mw,133.811
+pcdm_top,setup_slack_ns,0.024288
+pcdm_top,synth_cells,33129
+pcdm_top,timed_endpoints,20016
+pcdm_top,wire_length_um,392186
