@@ -442,11 +442,22 @@ and in flat timing alike. A run at another commit would meet the same
 drift before the ECO; the ECO and its timing round, whose targets are set
 on the extracted database, are what holds the margins.
 
+The release bars on R39's build
+-------------------------------
+
+After R39, ``signoff run --release`` ran on its build at both levels, each
+with its own output folder, side by side with nothing else (the top at the
+default cores, the partition at four); their record check compares with
+``runs/signoff.csv`` as R39 wrote it::
+
+    SIGNOFF PASS pcdm_matcher: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcdm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 What did not run
 ----------------
 
 - The release run: ``make signoff`` from a clean clone of the release
   commit, which this record's commits are not yet, and
-  ``signoff run --release`` on its build.
+  ``signoff run --release`` on its own build.
 - Sign-off's drc on the other 975 windows of the top's die (``--seed``
   draws others); the partition's deck ran on 50 of its 247 windows.

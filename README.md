@@ -33,8 +33,10 @@ build, and ended `signoff: every step passed`.
   `func` FF hold +5.4 ps), and the hand-off build (`HANDOFF PASS`, its
   stand-alone SDC within 0.00 ps of sign-off's slack at both levels).
 
+`signoff run --release` on R39's build gives SIGNOFF PASS at both levels
+(28 and 29 checks, the record check against `runs/signoff.csv` included).
 Release 1.0 has **not** been made: it is a `make signoff` from a clean clone
-of the release commit and `signoff run --release` on both levels, and the
+of the release commit and `signoff run --release` on its build, and the
 commits after R39 change only records and documents.
 
 Figures below come from R39 unless a row names another run.
