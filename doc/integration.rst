@@ -8,9 +8,10 @@ Interface document, and the design and its budgets in the specification.
 This page gives what the chip has to provide around the block and what the
 block assumes of it.
 
-The figures come from the closing runs R34, R36 and R39, whose partitions
-are the same layout byte for byte. R39 signed both levels off (SIGNOFF
-PASS at the partition and the top); its top is the one handed off. Every figure
+The figures come from R41, the release run of release 1.0 (SIGNOFF PASS
+at the partition and the top, and under the release bars), whose layouts
+are the ones handed off, unless a figure names another run: the closing
+runs R34, R36 and R39 built the same design and flow. Every figure
 below names the run it comes from. Figures that rest on the SRAM's typical-only timing view or on
 the partition's abstract are marked as estimates.
 
@@ -105,15 +106,15 @@ sign-off, the means are:
 ===========================================  ========  ========  ========  ====
 registers                                    SS (ps)   TT (ps)   FF (ps)   run
 ===========================================  ========  ========  ========  ====
-top registers on ``clk``                     411.0     307.1     248.3     R39
-top registers on ``pclk``                    199.1     144.3     114.2     R39
-partition registers on its ``clk``           313.9     229.6     183.0     R39
+top registers on ``clk``                     419.0     313.1     253.5     R41
+top registers on ``pclk``                    199.6     144.5     114.4     R41
+partition registers on its ``clk``           312.6     228.7     182.4     R41
 ===========================================  ========  ========  ========  ====
 
 Inside each partition the tree is built from its own clock pin. With a
 sharp edge at that pin, as the partition's views are written, its mean
-register latency at SS is 274.3 ps (R34). The views carry that figure, and
-the top's tree is balanced to it. Each partition's clock pin is driven from
+register latency at SS is 273.6 ps (R41; 274.3 ps in R34 and R39). The
+views carry that figure, and the top's tree is balanced to it. Each partition's clock pin is driven from
 the top's ``clk`` port through a BUFx12 of its own, 2 um above the pin, and
 is not part of the top's tree. The top's own tree is delayed at its root by
 a chain of BUFx12 until the mean arrival at the top's registers equals the
@@ -125,9 +126,9 @@ registers (estimated parasitics).
 ==================================  ==========  ===========  ========
 figure                              top         partition    runs
 ==================================  ==========  ===========  ========
-clock skew at SS                    69 ps       62 ps        R39
-port registers, farthest from mean  28.9 ps     41.3 ps      R39
-worst clock slew at TT (limit 60)   40.8 ps     48.7 ps      R39
+clock skew at SS                    79 ps       60 ps        R41
+port registers, farthest from mean  40.5 ps     40.8 ps      R41
+worst clock slew at TT (limit 60)   59.7 ps     48.6 ps      R41
 ``clk`` pin capacitance             --          about 19 fF  R21
 ==================================  ==========  ===========  ========
 
@@ -273,9 +274,9 @@ drops of the two levels add.
 ============  =======  ========================  ====
 level         share    static drop               run
 ============  =======  ========================  ====
-partition     1%       0.78% (5.48 mV)           R39
-top           2%       1.65% (11.5 mV, VSS)      R39
-block         3%       2.43%                     R39
+partition     1%       0.79% (5.52 mV)           R41
+top           2%       1.65% (11.5 mV, VSS)      R41
+block         3%       2.43%                     R41
 ============  =======  ========================  ====
 
 These figures hold under the following assumptions, and they are estimates
@@ -283,9 +284,9 @@ for the reasons given.
 
 - The drop is taken at the typical corner (0.70 V) at the power of the
   bench's workload run: 29.1 mW a partition and 133.8 mW for the whole
-  block (R39). The hand-off's own drop maps (``ir/``) take the timer's
-  vectorless activity instead, 237 mW for the block, and read the top at
-  2.14% on VSS and 1.81% on VDD (R39).
+  block (R41). The hand-off's own drop maps (``ir/``) take the timer's
+  vectorless activity instead, 236 mW for the block, and read the top at
+  2.14% on VSS and 1.81% on VDD, the partition at 0.78% and 0.92% (R41).
 - Each 128x64 SRAM is taken at 1.5 mW, a figure from the statement of work,
   not from a model of the macro.
 - The top's drop reaches the partitions' M6 pins, with each partition's
@@ -454,10 +455,14 @@ or stopped. They leave when the input brings the rest of the run or when
 Open limitations
 ----------------
 
-- The top's hold margin after extraction is 5.4 ps at FF (R39), on an
-  interleaver path inside the top, against the ECO's 10 ps target; flat
-  timing reads the same figure.
-- Release 1.0 has not been made (the release run follows).
+- Margins after extraction are thin in R41: setup +6.5 ps in the
+  partition and +9.8 ps at the top, hold +6.8 ps and +8.0 ps at FF,
+  against the ECO's targets of 25 ps and 10 ps; flat timing reads +6.5 ps
+  and +6.8 ps. The top's worst clock slew at TT is 59.7 ps against the
+  limit of 60 ps, at distributor registers at the far end of a leaf that
+  also clocks a codebook SRAM. The flow does not repeat exactly at a fixed
+  thread count (the record of R41 traces it to one placement step), so
+  another build of the same commit can land a few picoseconds either way.
 - The partition's views read up to 53 ps pessimistic against flat timing at
   an input driven with a sharp edge, because the slow view is written at
   150 ps of input slew (R34: -51.8 ps through the view, -19.8 ps flat, on
@@ -469,7 +474,7 @@ Open limitations
   "11" at B = 450 gives about 38,100 amplitudes per 1,000 cycles by a model
   of the specification (design review AR-1). No codebook of the project is
   affected, and the lowest of the 16 measured is 54,545 (bench
-  ``test=codebooks``, and the sign-off benches of R34 and R39). Software must not load
+  ``test=codebooks``, and the sign-off benches of R34, R39 and R41). Software must not load
   such a codebook where the full rate is needed.
 - A header or store write to a codebook can be taken while the only block
   of that codebook is on its way from the distributor into a partition's
@@ -482,9 +487,9 @@ Open limitations
   than a run of 16 blocks.
 - Flat timing in ``shift`` leaves out the registers behind clock gates
   whose test enable is held at 1, which OpenSTA does not clock.
-- The clock arrival at the partition's port registers spreads 41.3 ps from
-  each bus's mean (R39), inside sign-off's 50 ps but above the plan's
-  30 ps; the top's spreads 28.9 ps.
+- The clock arrival at the port registers spreads 40.8 ps from each bus's
+  mean in the partition and 40.5 ps at the top (R41), inside sign-off's
+  50 ps but above the plan's 30 ps.
 - The top's hand-off Liberty keeps the timer's own check values at the APB
   inputs and the resets, at nominal delay; only the inputs captured by
   ``clk`` are derated again.

@@ -1131,31 +1131,35 @@ project's own checks at the commits named.
   59,893, and every codebook of 480 bits or fewer runs at the FEC bus's
   64,000, so the engine's own cycles a block at the 16-QAM codebooks are not
   visible at the ports (bench ``test=codebooks``, commit 3cf62ce; the
-  sign-off benches of R34 and R39 print the same lowest figure).
+  sign-off benches of R34, R39 and R41 print the same lowest figure).
 - Block latency, first input beat to first amplitude at full rate: 76
   cycles at the 570-bit codebook and 77 at the 600-bit codebook for the first
   block after a core reset, 54 and 55 after a stop, and 361 to 370 and 184
   to 196 for later blocks in the steady state after a core reset. Every
   block of 512 equals the derivation in Block latency (block latency check,
-  commit 15cc9ec, and again in R34 and R39).
+  commit 15cc9ec, and again in R34, R39 and R41).
 - Output buffer read to ``out_data``: 5 to 6 cycles over 13,935 reads in 37
   runs of sparse, bursty, start-stop and full-rate input at the 90-bit,
   570-bit and 600-bit codebooks (latency check, commits 2736e42 and
-  15cc9ec, R34 and R39).
+  15cc9ec, R34, R39 and R41).
 - Cells: 63,934 a partition and 33,135 at the top in the flow's synthesis
-  (R39; the sign-off's own synthesis counts 63,931 and 33,129), against the
+  (R39 and R41; the sign-off's own synthesis counts 63,931 and 33,129), against the
   estimates of 24,000 and 12,000. Size gives the split by unit.
-- Partition outline 123.12 x 182.52 um (1:1.48), 49.3% routed (R39). Top
-  outline 524.88 x 225.18 um with 9.98 um channels, 81.8% (R39).
-- Clock tree: the partition's insertion delay is 314 ps at SS with 62 ps of
-  skew and 41.3 ps of port skew, and the top's 411 ps with 69 ps of skew
-  and 28.9 ps of port skew (sign-off, R39).
+- Partition outline 123.12 x 182.52 um (1:1.48), 49.3% routed (R41). Top
+  outline 524.88 x 225.18 um with 9.98 um channels, 81.8% (R41).
+- Clock tree: the partition's insertion delay is 313 ps at SS with 60 ps of
+  skew and 40.8 ps of port skew, and the top's 419 ps with 79 ps of skew
+  and 40.5 ps of port skew (sign-off, R41; R39: 314 ps, 62 ps, 41.3 ps and
+  411 ps, 69 ps, 28.9 ps).
 - Power in the workload run: 29.1 mW a partition and 133.8 mW for the
-  whole block (R39). Static drop: 0.78% in the partition and 1.65% at the
-  top (R39), 2.43% summed.
+  whole block (R41). Static drop: 0.79% in the partition and 1.65% at the
+  top (R41), 2.43% summed.
 - Scan: eight chains a partition and nine at the top, 44,450 flops in all,
-  the top's eight scan head registers among them (R39).
-- Timing in R39, the closing run, SIGNOFF PASS at both levels: the
-  partition meets setup at SS by +8.4 ps and hold at FF by +7.1 ps, the
-  top by +24.3 ps and +5.4 ps; flat timing of both levels reads +8.4 ps of
-  setup and +5.4 ps of hold.
+  the top's eight scan head registers among them (R41).
+- Timing in R41, the release run, SIGNOFF PASS at both levels: the
+  partition meets setup at SS by +6.5 ps and hold at FF by +6.8 ps, the
+  top by +9.8 ps and +8.0 ps; flat timing of both levels reads +6.5 ps of
+  setup and +6.8 ps of hold. The closing run R39 of the same design and
+  flow read +8.4 and +7.1 ps in the partition and +24.3 and +5.4 ps at the
+  top; the two runs parted at one placement step that does not repeat
+  exactly.

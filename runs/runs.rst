@@ -124,6 +124,16 @@ R39    pcdm_top      28  33,135    +20.2       0         +9.2      0      --   9
 R39    pcdm_top      28  33,135    -17.1       -0.041    -3.9      0      0    95,383, 82%        16e02d0, final
 R39    pcdm_top      28  33,135    +24.3       0         +5.4      0      0    95,396, 82%        16e02d0, ECO
 R40    pcdm_top      28  33,135    +24.3       0         +5.4      0      0    95,396, 82%        401e10c, ECO
+R41    pcdm_matcher  28  63,934    -23.5       -0.99     -9.7      --     --   10,018, 46%        9f6084e, place
+R41    pcdm_matcher  28  63,934    +25.7       0         +7.6      --     --   10,675, 49%        9f6084e, tree
+R41    pcdm_matcher  28  63,934    +28.5       0         +10.0     0      --   10,711, 49%        9f6084e, groute
+R41    pcdm_matcher  28  63,934    -2.4        -0.003    -0.9      0      0    10,711, 49%        9f6084e, final
+R41    pcdm_matcher  28  63,934    +6.5        0         +6.8      0      0    10,757, 49%        9f6084e, ECO
+R41    pcdm_top      28  33,135    -90.4       -3.56     -24.7     --     --   95,117, 82%        9f6084e, place
+R41    pcdm_top      28  33,135    +24.0       0         +8.8      --     --   95,321, 82%        9f6084e, tree
+R41    pcdm_top      28  33,135    +20.4       0         +10.0     0      --   95,349, 82%        9f6084e, groute
+R41    pcdm_top      28  33,135    -19.0       -0.033    -10.0     0      0    95,349, 82%        9f6084e, final
+R41    pcdm_top      28  33,135    +9.8        0         +8.0      0      0    95,373, 82%        9f6084e, ECO
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -138,6 +148,7 @@ interleaver change, the views' derates, the ECO's routing and the first
 closure attempt), R32 and R33 (the closing run and the ECO's marker rounds), R34 (the
 closing run of both levels), R35 to R38 (the scan head, the closing run
 as one command, and the ECO's timing round), R39 and R40 (the closing run
-that signs both levels off, and the hand-off build's fixes),
+that signs both levels off, and the hand-off build's fixes), R41 (the
+release run of release 1.0),
 and the window width. The
 sign-off runs write their figures to ``signoff.csv``.

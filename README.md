@@ -11,35 +11,37 @@ macro.
 
 <img src="runs/pcdm_top_final.png" alt="Routed top level" width="700">
 
-The routed top of run R39: the four partitions in a row along the south
-edge, the strip of top logic along the north edge with the codebook store's
-two SRAMs in its west third, and the 25 x 25 um keep-out in the north-east
-corner. The M8 and M9 power mesh is left out of the picture.
+The routed top of run R41, the release run: the four partitions in a row
+along the south edge, the strip of top logic along the north edge with the
+codebook store's two SRAMs in its west third, and the 25 x 25 um keep-out in
+the north-east corner. The M8 and M9 power mesh is left out of the picture.
 
-**Status.** Both levels are **signed off**: the closing run R39 (record
-`runs/r39_closing_run.rst`) is one `make signoff` from a clean clone with an
-empty build folder, and its figures are those of commit 16e02d0 (the clone
-was taken at 94e6565 and checked out at 16e02d0 during the partition's
-detailed routing, before any file that differs between the two was read;
-the record gives the reason). It rebuilt both levels from synthesis to GDS
-with their ECO stages, the partition's views and the top on them, ran
-`signoff run --record` on both levels, every own check and the hand-off
-build, and ended `signoff: every step passed`.
+**Status: release 1.0, commit 9f6084e, signed off at both levels.** The
+release run R41 (record `runs/r41_release_run.rst`) is one `make signoff`
+from a clean clone of 9f6084e with an empty build folder, at eight threads
+a run. It rebuilt both levels from synthesis to GDS with their ECO stages,
+the partition's views and the top on them, ran `signoff run --record` on
+both levels, every own check and the hand-off build, and ended
+`signoff: every step passed` after 4 h 26 min. `signoff run --release` then ran on its build at each level.
 
-- `pcdm_matcher`: **SIGNOFF PASS** (27 checks), the same layout byte for
-  byte as R34 and R36.
-- `pcdm_top`: **SIGNOFF PASS** (28 checks).
-- Own checks: **all pass**, flat timing included (`func` SS setup +8.4 ps,
-  `func` FF hold +5.4 ps), and the hand-off build (`HANDOFF PASS`, its
+- `pcdm_matcher`: **SIGNOFF PASS** (27 checks); with `--release`,
+  **SIGNOFF PASS** (28 checks, the record check against R41's figures
+  included).
+- `pcdm_top`: **SIGNOFF PASS** (28 checks); with `--release`,
+  **SIGNOFF PASS** (29 checks).
+- Own checks: **all pass**, flat timing included (`func` SS setup +6.5 ps,
+  `func` FF hold +6.8 ps), and the hand-off build (`HANDOFF PASS`, its
   stand-alone SDC within 0.00 ps of sign-off's slack at both levels).
 
-`signoff run --release` on R39's build gives SIGNOFF PASS at both levels
-(28 and 29 checks, the record check against `runs/signoff.csv` included).
-Release 1.0 has **not** been made: it is a `make signoff` from a clean clone
-of the release commit and `signoff run --release` on its build, and the
-commits after R39 change only records and documents.
+The design and flow of 9f6084e are those of commit 16e02d0, which the
+closing run R39 signed off (`runs/r39_closing_run.rst`); the commits
+between change only records and documents. R41 does not repeat R39's
+figures: the tree stage's detailed placement mirrored one cell more in
+R41 from the same database, and the partition's layout, and with its views
+the top's, came out different from there on (the record traces it). Both
+runs pass; the README's figures are R41's, the release's.
 
-Figures below come from R39 unless a row names another run.
+Figures below come from R41 unless a row names another run.
 
 ## Targets and results
 
@@ -48,30 +50,30 @@ the 1.5 mW taken for each SRAM. Runs are listed in `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 in every mode | partition +8.4 ps in `func`, +4609.8 ps in `shift`; top +24.3 ps in `func`, +317.8 ps in `shift` (estimate where a path touches an SRAM) | R39 sign-off |
-| setup at TT and FF | slack >= 0 | partition +240.1 ps and +310.5 ps; top +189.7 ps and +253.0 ps | R39 sign-off |
-| hold | slack >= 0 at every corner | partition +7.1 ps at FF, +15.4 ps at TT, +26.4 ps at SS; top +5.4 ps at FF, +12.4 ps at TT, +20.9 ps at SS, in `func` and `shift` | R39 sign-off |
-| flat timing, both levels | slack >= 0 | `func` SS setup +8.4 ps (top->partition +54.5 ps, partition->top +13.7 ps); `func` FF hold +5.4 ps (top->partition +21.4 ps, partition->top +23.1 ps); `shift` setup +602.1 ps, hold +5.4 ps at FF | `make flat-timing`, R39 |
-| clock arrival at port registers | within 30 ps of each bus's mean (plan), 50 ps in sign-off | partition 41.3 ps, **not** within the plan's 30 ps; top 28.9 ps | R39 sign-off |
-| clock slew at TT | at most 60 ps | partition 48.7 ps; top 40.8 ps | R39 sign-off |
-| clock tree | -- | partition 314 ps at SS, 62 ps skew; top 411 ps, 69 ps skew | R39 sign-off |
-| sustained rate, lowest of the 16 codebooks | >= 50,000 amplitudes per 1,000 cycles | 54,545, at the 600-bit uniform codebook | R39 sign-off bench, `amps_per_kcycle_lowest` |
-| sustained rate, 570-bit and 600-bit uniform codebooks | >= 50,000 | 57,142 and 54,545 | R39 sign-off bench |
-| output buffer read to output | at most 6 cycles | 5 to 6 over 13,935 reads in 37 runs of sparse, bursty, start-stop and full-rate input at the 90-bit, 300-bit, 570-bit and 600-bit codebooks | `make check-latency`, R39 |
-| block latency, first input beat to first output amplitude | as derived in the specification | 76 cycles at 570 bits and 77 at 600 bits after a core reset; every block of 4 x 512 equals the derivation | `make check-block-latency`, R39 |
-| cells | about 108,000 (estimate of the statement of work) | 63,931 a partition and 33,129 at the top synthesized (sign-off's counts), 288,853 in all, 2.7 times the estimate; 70,746 placed a partition and 36,539 at the top; 319,523 in the routed block | R39 |
-| SRAMs | 14, no 256x64 | 14 fakeram7_128x64 (3 a partition, 2 at the top), no 256x64 | `make check-cells`, R39 |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 in every mode | partition +6.5 ps in `func`, +4612.7 ps in `shift`; top +9.8 ps in `func`, +302.4 ps in `shift` (estimate where a path touches an SRAM) | R41 sign-off |
+| setup at TT and FF | slack >= 0 | partition +242.3 ps and +311.4 ps; top +173.4 ps and +252.0 ps | R41 sign-off |
+| hold | slack >= 0 at every corner | partition +6.8 ps at FF, +14.5 ps at TT, +25.5 ps at SS; top +8.0 ps at FF, +16.6 ps at TT, +27.9 ps at SS, in `func` and `shift` | R41 sign-off |
+| flat timing, both levels | slack >= 0 | `func` SS setup +6.5 ps (top->partition +43.8 ps, partition->top +39.9 ps); `func` FF hold +6.8 ps (top->partition +18.8 ps, partition->top +21.2 ps); `shift` setup +599.7 ps, hold +8.0 ps at FF | `make flat-timing`, R41 |
+| clock arrival at port registers | within 30 ps of each bus's mean (plan), 50 ps in sign-off | partition 40.8 ps and top 40.5 ps, **not** within the plan's 30 ps | R41 sign-off |
+| clock slew at TT | at most 60 ps | partition 48.6 ps; top **59.7 ps**, 0.3 ps inside the limit | R41 sign-off |
+| clock tree | -- | partition 313 ps at SS, 60 ps skew; top 419 ps, 79 ps skew | R41 sign-off |
+| sustained rate, lowest of the 16 codebooks | >= 50,000 amplitudes per 1,000 cycles | 54,545, at the 600-bit uniform codebook | R41 sign-off bench, `amps_per_kcycle_lowest` |
+| sustained rate, 570-bit and 600-bit uniform codebooks | >= 50,000 | 57,142 and 54,545 | R41 sign-off bench |
+| output buffer read to output | at most 6 cycles | 5 to 6 over 13,935 reads in 37 runs of sparse, bursty, start-stop and full-rate input at the 90-bit, 300-bit, 570-bit and 600-bit codebooks | `make check-latency`, R41 |
+| block latency, first input beat to first output amplitude | as derived in the specification | 76 cycles at 570 bits and 77 at 600 bits after a core reset; every block of 4 x 512 equals the derivation | `make check-block-latency`, R41 |
+| cells | about 108,000 (estimate of the statement of work) | 63,931 a partition and 33,129 at the top synthesized (sign-off's counts), 288,853 in all, 2.7 times the estimate; 70,699 placed a partition and 36,202 at the top; 318,998 in the routed block | R41 |
+| SRAMs | 14, no 256x64 | 14 fakeram7_128x64 (3 a partition, 2 at the top), no 256x64 | `make check-cells`, R41 |
 | window width | 24 to 36 bits, by the rate rule | 28 | `runs/window_width.rst` |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `make check-cells`, R39 |
-| partition outline | at most 23,000 um2, 48% utilization | 123.12 x 182.52 um (22,472 um2), 49.3% | R39 sign-off |
-| top outline, channels | at most 121,000 um2, channels at most 12 um | 524.88 x 225.18 um (118,192 um2), 81.8% with the partition abstracts, channels 9.98 um | R39 sign-off, `make check-routed` |
-| keep-out | 25 x 25 um, no cells, no M1 to M5 | empty of cells and of M1 to M5 wires | `make check-routed`, R39 |
-| static IR drop (estimate) | at most 3% per rail (1% a partition, 2% the top) | partition 0.78% (5.48 mV); top 1.65% on VSS (11.5 mV) and 1.36% on VDD; 2.43% in all | R39 sign-off |
-| power in the workload run (estimate) | -- | a partition 29.1 mW; whole block 133.8 mW | R39 sign-off |
-| DRC, routing | no class beyond a stock block's | 0 beyond the stock classes at both levels (partition 50 of 247 windows, top 244 of 1,219); no router marker | R39 sign-off |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.5% and 99.0% | R39 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | partition 93% and 100% in control; top 100% and 90% in control (survivors 92 and 101) | R39 sign-off |
-| hand-off SDC | within 1 ps of sign-off's slack | 0.00 ps at both levels, `func` and `shift`, slow and fast | `make handoff`, R39 |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | `make check-cells`, R41 |
+| partition outline | at most 23,000 um2, 48% utilization | 123.12 x 182.52 um (22,472 um2), 49.3% | R41 sign-off |
+| top outline, channels | at most 121,000 um2, channels at most 12 um | 524.88 x 225.18 um (118,192 um2), 81.8% with the partition abstracts, channels 9.98 um | R41 sign-off, `make check-routed` |
+| keep-out | 25 x 25 um, no cells, no M1 to M5 | empty of cells and of M1 to M5 wires | `make check-routed`, R41 |
+| static IR drop (estimate) | at most 3% per rail (1% a partition, 2% the top) | partition 0.79% (5.52 mV); top 1.65% on VSS (11.5 mV) and 1.36% on VDD; 2.43% in all | R41 sign-off |
+| power in the workload run (estimate) | -- | a partition 29.1 mW; whole block 133.8 mW | R41 sign-off |
+| DRC, routing | no class beyond a stock block's | 0 beyond the stock classes at both levels (partition 50 of 247 windows, top 244 of 1,219); no router marker | R41 sign-off |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.5% and 99.0% | R41 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | partition 93% and 100% in control; top 100% and 90% in control (survivors 92 and 101) | R41 sign-off |
+| hand-off SDC | within 1 ps of sign-off's slack | 0.00 ps at both levels, `func` and `shift`, slow and fast | `make handoff`, R41 |
 
 ## What is closed and what is open
 
@@ -88,13 +90,17 @@ Closed:
 - The whole RTL at full size. The testbench passes all its sign-off runs on
   the RTL and the routed netlists and reaches the coverage and mutant bars
   at both levels.
-- Both levels signed off by one `make signoff` from a clean clone (R39):
-  the partition SIGNOFF PASS (27 checks), the top SIGNOFF PASS (28 checks),
-  every own check passing.
+- Release 1.0 at commit 9f6084e: one `make signoff` from a clean clone
+  (R41) with the partition SIGNOFF PASS (27 checks) and the top SIGNOFF
+  PASS (28 checks), every own check passing, and `signoff run --release`
+  on its build passing at the partition (28 checks) and the top (29 checks). The
+  closing run R39 at commit 16e02d0, the same design and flow, passed as
+  well.
 - The top's misses of R36: the scan head register in the RTL closes equiv
   and rtl, and the top's ECO meets setup on the extracted database
-  (+24.3 ps; the timing round had nothing to repair).
-- Flat timing at both levels: every mode and corner passes in R39.
+  (+24.3 ps in R39, +9.8 ps in R41; the timing round had nothing to
+  repair in either).
+- Flat timing at both levels: every mode and corner passes in R39 and R41.
 - The interleaver's output latency under sparse, bursty and start-stop
   input (5 to 6 cycles over 37 runs), and its `out_ready` fanout.
 - The hand-off build (`make handoff`): every view of both levels, the
@@ -109,20 +115,28 @@ Closed:
 
 Open (`signoff/pending` and below):
 
-- Release 1.0: `make signoff` from a clean clone of the release commit and
-  `signoff run --release` on both levels.
-- The top's hold margin is thin: +5.4 ps at FF after extraction, in
-  sign-off and in flat timing, against the ECO's 10 ps target, on an
-  interleaver path inside the top. Global routing to the final database
-  moves the top's setup by about 35 ps either way (R34, R36, R39), more
-  than its 20 ps repair margin before routing; the ECO absorbs it.
+- Thin margins in the release run R41: the partition's setup +6.5 ps and
+  hold +6.8 ps, the top's setup +9.8 ps and hold +8.0 ps, and the top's
+  worst clock slew at TT, 59.7 ps at a distributor register against the
+  limit of 60 ps (R39: 40.8 ps). Its leaf buffer also clocks a codebook
+  SRAM; the ECO's clock-slew step upsized it (BUFx12 to BUFx16f, for
+  62.0 ps estimated at the SRAM), but the registers at the far end of its
+  wire, estimated at 57.3 ps before the step, read 59.7 ps once extracted.
+  The ECO aims at 25 ps
+  of setup and 10 ps of hold and stops short of both on the extracted
+  database. Global routing to the final database moves the top's setup by
+  about 35 ps either way (R34, R36, R39, R41: -39.4 ps), more than its
+  20 ps repair margin before routing; the ECO absorbs it.
 - The hand-off's own static drop, on the timer's vectorless activity
-  (237 mW for the block against the workload's 134 mW), reads the top at
-  2.14% on VSS, above the top's 2% share; sign-off's, on the workload's
+  (236 to 237 mW for the block against the workload's 134 mW), reads the top at
+  2.14% on VSS, above the top's 2% share (R39 and R41); sign-off's, on the workload's
   activity, reads 1.65%.
-- The partition's stage figures in R34, R36 and R39 equal R21's and not R29
-  to R32's, from global routing on, with the same settings and threads; the
-  cause has not been traced. The ECO absorbed the difference in both sets.
+- The flow does not repeat exactly at a fixed thread count: from the same
+  database, the detailed placement after the tree stage's hold repair
+  mirrored 18,028 cells in R41 and 18,027 in R39, and the partition's
+  layout parted from there (R41 gave R32 and R33's figures, R39 R21's and
+  R34's). The mirroring step is still in the flow; both sets of figures
+  pass sign-off.
 - A header or store write to a codebook can be taken while the only block
   of that codebook is on its way into a partition, which then maps it with
   the new header (RTL fault, bench run `test=single_block`, 1 of 24 writes).
@@ -134,9 +148,9 @@ Open (`signoff/pending` and below):
   word and the queue's bypass limit, which change only cycle timing; at the
   top the interleaver's quiet count (a drain 8 cycles early) and the lane's
   `sent` reset value, argued equivalent at the ports but not proven.
-- The clock arrival at the partition's port registers spreads 41.3 ps from
-  each bus's mean (R39), inside sign-off's 50 ps but above the plan's 30 ps;
-  the top's is 28.9 ps.
+- The clock arrival at the port registers spreads 40.8 ps from each bus's
+  mean in the partition and 40.5 ps at the top (R41; R39: 41.3 and
+  28.9 ps), inside sign-off's 50 ps but above the plan's 30 ps.
 - The partition's views read up to 32 ps pessimistic at an input with a
   sharp edge (the slow view is written at 150 ps of input slew; the codebook
   bus into `u_matcher3` read 53 ps worse through the view than flat in
@@ -153,14 +167,14 @@ Open (`signoff/pending` and below):
   2.8 times; the block is 288,853 cells synthesized against 108,000.
 - The input queue's reserve of four words is used up exactly by the
   q_ready loop; any further register on it needs a larger reserve.
-- The partition's static drop of 0.78% comes from one clock leaf buffer,
+- The partition's static drop of 0.79% (R41; 0.78% in R39) comes from one clock leaf buffer,
   the driver of both output-buffer SRAM clocks, on a rail stub fed from one
   end beside the banks; a strap pair inside each bank's halo would feed it
   from both sides. Not changed, since the drop is inside the partition's 1%.
 - Flat timing in `shift` leaves out the registers behind clock gates whose
   test enable is held at 1, which OpenSTA does not clock.
 - Sign-off's drc runs on a draw of windows (the top's 244 of 1,219); the
-  rest of the die was not checked by the deck in R39.
+  rest of the die was not checked by the deck in R41.
 
 
 ## Using the repository
@@ -197,11 +211,11 @@ The flow, one stage a script with a checkpoint each, under `build/LEVEL/`
 `make signoff` runs all of it from a clean checkout, then `signoff run` on
 both levels and the own checks (`scripts/signoff_all.sh`), with the
 partition's sign-off beside the top's flow and the own checks and the
-hand-off build beside the top's sign-off. In R39 it took 4 h 44 min at
-eight threads: the partition 2 h 24 min from synthesis to its views, the
-top 1 h 18 min from synthesis to its ECO's GDS, and the top's sign-off
-60 min, most of it its drc check; the partition's sign-off (32 min) and the
-own checks with the hand-off build (62 min) ran beside. The top's sign-off
+hand-off build beside the top's sign-off. In R41 it took 4 h 26 min at
+eight threads: the partition 2 h 13 min from synthesis to its views, the
+top 1 h 8 min from synthesis to its ECO's GDS, and the top's sign-off
+63 min, most of it its drc check; the partition's sign-off (31 min) and the
+own checks with the hand-off build (65 min) ran beside. The top's sign-off
 takes 8.4 GB: run nothing large beside it (R36's was stopped by the
 out-of-memory killer).
 
