@@ -12,6 +12,15 @@ export RESULTS_DIR := build/$(LEVEL)
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 
+# The top that the own checks, flat timing and hand-off read: 1.0's flow
+# (build/pcdm_top) or, for release 1.1, the in-use ECO's (build/eco_inuse)
+export TOP_BUILD ?= build/pcdm_top
+ifeq ($(LEVEL),pcdm_top)
+ifneq ($(TOP_BUILD),build/pcdm_top)
+FINAL_ODB := $(TOP_BUILD)/7_eco.odb
+endif
+endif
+
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 TIMED = TIMEFORMAT="$(LEVEL) $@: %0R s"; time
 
@@ -181,8 +190,11 @@ check-scan-fault:
 	python3 tests/cases/scan_fault.py $$(scripts/own_netlist.sh pcdm_matcher $(OWN_STAGE)) $(OWN_DIR)/scan_fault.v
 	$(call must_fail,'chain 3 no match',python3 scripts/scan_shift.py $(OWN_DIR)/scan_fault.v --work $(OWN_DIR)/scan_fault)
 
+# The top's RTL with release 1.1's patched files, when TOP_BUILD is the ECO's
+RTL_REPLACE = $(if $(filter build/pcdm_top,$(TOP_BUILD)),,$(ECO_INUSE_REPLACE))
+
 check-four-state:
-	python3 scripts/four_state.py $(LEVEL)
+	python3 scripts/four_state.py $(LEVEL) $(if $(filter pcdm_top,$(LEVEL)),$(RTL_REPLACE))
 
 check-four-state-netlist:
 	python3 scripts/four_state.py $(LEVEL) $(own_netlists) --work $(OWN_DIR)/four_state_$(LEVEL)_$(OWN_STAGE)
@@ -202,7 +214,7 @@ check-reserve-fault:
 	$(call must_fail,'QUEUE RESERVE FAIL',RESERVE=3 tests/matcher/run_queue_reserve.sh)
 
 check-latency:
-	python3 scripts/latency.py
+	python3 scripts/latency.py $(RTL_REPLACE)
 
 check-latency-fault:
 	mkdir -p $(OWN_DIR)/latency_fault
@@ -212,7 +224,7 @@ check-latency-fault:
 	grep -qE 'min 7, max ([89]|[1-9][0-9]+) cycles' $(OWN_DIR)/$@.out
 
 check-block-latency:
-	python3 scripts/latency.py --blocks
+	python3 scripts/latency.py --blocks $(RTL_REPLACE)
 
 check-block-latency-fault:
 	mkdir -p $(OWN_DIR)/block_latency_fault
@@ -221,8 +233,10 @@ check-block-latency-fault:
 	  --replace rtl/pcdm_interleaver.sv=$(OWN_DIR)/block_latency_fault/pcdm_interleaver.sv --work $(OWN_DIR)/block_latency_fault)
 	grep -qF '570 bits after a core reset: block 0 76 cycles (derived 76)' $(OWN_DIR)/$@.out
 
+TOP_SYNTH := $(if $(filter build/pcdm_top,$(TOP_BUILD)),build/pcdm_top/1_synth.v,$(TOP_BUILD)/synth/1_synth.v)
+
 check-cells:
-	python3 scripts/check_cells.py $(foreach level,pcdm_matcher pcdm_top,$(level)/synth=build/$(level)/1_synth.v) \
+	python3 scripts/check_cells.py pcdm_matcher/synth=build/pcdm_matcher/1_synth.v pcdm_top/synth=$(TOP_SYNTH) \
 	  $$(for level in $(OWN_LEVELS); do echo $$level=$$(scripts/own_netlist.sh $$level $(OWN_STAGE)); done)
 
 check-cells-fault:
@@ -256,8 +270,8 @@ export FLAT_TOP_SPEF ?= build/signoff/pcdm_top/parasitics/{corner}.spef
 export FLAT_MATCHER_NETLIST ?= build/signoff/pcdm_matcher/layout/final.v
 export FLAT_MATCHER_SPEF ?= build/signoff/pcdm_matcher/parasitics/{corner}.spef
 else
-export FLAT_TOP_NETLIST ?= build/pcdm_top/7_eco.v
-export FLAT_TOP_SPEF ?= build/pcdm_top/7_eco.spef
+export FLAT_TOP_NETLIST ?= $(TOP_BUILD)/7_eco.v
+export FLAT_TOP_SPEF ?= $(TOP_BUILD)/7_eco.spef
 export FLAT_MATCHER_NETLIST ?= build/pcdm_matcher/7_eco.v
 export FLAT_MATCHER_SPEF ?= build/pcdm_matcher/7_eco.spef
 endif
@@ -507,3 +521,103 @@ handoff-fault:
 	  --modes func --corners $(HANDOFF_CHECK_CORNERS) | tee $(HANDOFF_FAULT_DIR)/check.out
 	grep -qF "HANDOFF SDC $(DESIGN_NAME): FAIL" $(HANDOFF_FAULT_DIR)/check.out
 	grep -qE "PROBLEM func slow setup WNS differs by -[0-9.]+ ps" $(HANDOFF_FAULT_DIR)/check.out
+
+# Release 1.1: the in-use ECO on the routed top of release 1.0. The patches
+# in eco/ go on a copy of rtl/ and tb/, whose synthesis is the reference for
+# equivalence, and eco/inuse.tcl edits 1.0's routed top by name. Run with
+# LEVEL=pcdm_top (make eco-inuse does).
+ECO_INUSE := build/eco_inuse
+ECO_INUSE_PATCHES := eco/inuse_rtl.patch eco/inuse_tb.patch
+ECO_INUSE_CHANGED := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/inuse_rtl.patch)
+ECO_INUSE_REPLACE := $(foreach file,$(ECO_INUSE_CHANGED),--replace $(file)=$(ECO_INUSE)/src/$(file))
+ECO_INUSE_LOGS := $(ECO_INUSE)/logs
+ECO_INUSE_ENV := RESULTS_DIR=$(ECO_INUSE) REPORTS_DIR=$(ECO_INUSE)/reports SIGNOFF_MODE=flow
+
+.PHONY: eco-inuse eco-inuse-build eco-inuse-single-block eco-inuse-single-block-released
+
+eco-inuse:
+	$(MAKE) eco views LEVEL=pcdm_matcher
+	$(MAKE) eco LEVEL=pcdm_top
+	$(MAKE) eco-inuse-build LEVEL=pcdm_top
+
+eco-inuse-build: $(ECO_INUSE)/7_eco.gds
+
+$(ECO_INUSE)/src/stamp: $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) $(ECO_INUSE_PATCHES)
+	rm -rf $(ECO_INUSE)/src
+	mkdir -p $(ECO_INUSE)/src
+	cp -r rtl tb $(ECO_INUSE)/src/
+	for patch in $(ECO_INUSE_PATCHES); do patch -d $(ECO_INUSE)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# Synthesis reads only the RTL, so a change to the bench's patch leaves it be
+$(ECO_INUSE)/synth/1_synth.v: $(wildcard rtl/*.sv) eco/inuse_rtl.patch flow/scripts/synth.tcl flow/pcdm_top.mk \
+  flow/platform.mk | $(ECO_INUSE)/src/stamp
+	@mkdir -p $(ECO_INUSE)/synth/reports $(ECO_INUSE_LOGS)
+	RESULTS_DIR=$(ECO_INUSE)/synth REPORTS_DIR=$(ECO_INUSE)/synth/reports \
+	  VERILOG_FILES="$(patsubst rtl/%,$(ECO_INUSE)/src/rtl/%,$(wildcard rtl/*.sv))" \
+	  yosys -c flow/scripts/synth.tcl > $(ECO_INUSE_LOGS)/synth.log 2>&1 || { tail -n 30 $(ECO_INUSE_LOGS)/synth.log; exit 1; }
+	@grep -m1 " cells$$" $(ECO_INUSE)/synth/reports/synth_stat.txt
+
+$(ECO_INUSE)/difference.txt: build/pcdm_top/1_synth.v $(ECO_INUSE)/synth/1_synth.v eco/inuse_difference.py
+	python3 eco/inuse_difference.py build/pcdm_top/1_synth.v $(ECO_INUSE)/synth/1_synth.v $@
+
+# The ECO, then up to three rounds of repair at markers that its route
+# leaves: the 1.0 ECO's first round, which frees the marked nets, then the
+# ECO's own rounds, which move only its own cells (the 1.0 ECO's second
+# round moves old cells too)
+$(ECO_INUSE)/7_eco.odb: build/pcdm_top/7_eco.odb $(ECO_INUSE)/difference.txt eco/inuse.tcl eco/inuse_round.tcl \
+  $(FLOW_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/eco_round.tcl flow/scripts/eco_finish.tcl flow/scripts/report.tcl
+	@mkdir -p $(ECO_INUSE_LOGS) $(ECO_INUSE)/reports
+	@rm -f $(ECO_INUSE)/7_eco_route.odb $(ECO_INUSE_LOGS)/eco_round*.log
+	$(ECO_INUSE_ENV) ECO_START=build/pcdm_top/7_eco.odb ECO_DIFFERENCE=$(ECO_INUSE)/difference.txt \
+	  $(OPENROAD) eco/inuse.tcl > $(ECO_INUSE_LOGS)/eco.log 2>&1 || { tail -n 30 $(ECO_INUSE_LOGS)/eco.log; exit 1; }
+	@grep -E "^(ECO start|ECO:|Timing)" $(ECO_INUSE_LOGS)/eco.log | grep -v "on clock leaf\|shifts into"
+	@for round in 1 2 3; do \
+	  test -f $(ECO_INUSE)/7_eco_route.odb || break; \
+	  script=$$([ $$round = 1 ] && echo flow/scripts/eco_round.tcl || echo eco/inuse_round.tcl); \
+	  $(ECO_INUSE_ENV) ECO_ROUND=$$round $(OPENROAD) $$script > $(ECO_INUSE_LOGS)/eco_round$$round.log 2>&1 \
+	    || { tail -n 30 $(ECO_INUSE_LOGS)/eco_round$$round.log; exit 1; }; \
+	  grep "^ECO" $(ECO_INUSE_LOGS)/eco_round$$round.log; \
+	done
+	@test ! -f $(ECO_INUSE)/7_eco_route.odb || { echo "ECO: markers left after three rounds"; rm -f $@; exit 1; }
+	@test -s $@
+
+# The timing stage rewrites the routed database in place, and a failure
+# leaves the routed one
+$(ECO_INUSE)/timing.done: $(ECO_INUSE)/7_eco.odb eco/inuse_timing.tcl
+	$(ECO_INUSE_ENV) ECO_INUSE_SETUP_MARGIN=20 $(OPENROAD) eco/inuse_timing.tcl > $(ECO_INUSE_LOGS)/eco_timing.log 2>&1 \
+	  || { tail -n 30 $(ECO_INUSE_LOGS)/eco_timing.log; exit 1; }
+	@grep -E "^(ECO timing|Timing)" $(ECO_INUSE_LOGS)/eco_timing.log
+	touch $@
+
+$(ECO_INUSE)/7_eco.gds: $(ECO_INUSE)/timing.done $(BLOCK_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(ECO_INUSE)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(BLOCK_LEFS) \
+	  --reference-dir $(ECO_INUSE) --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(ECO_INUSE_LOGS)/gds_tech.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(ECO_INUSE)/7_eco.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(ECO_INUSE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_INUSE_LOGS)/gds_merge.log 2>&1 || { tail -n 30 $(ECO_INUSE_LOGS)/gds_merge.log; exit 1; }
+
+# The patched bench's single_block run on the patched RTL, which must pass,
+# and on the 1.0 RTL, where it must find the fault
+ECO_INUSE_BENCH_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/pcdm_top.json'))['files']))")
+
+define eco_inuse_bench
+	rm -rf $(2); mkdir -p $(2)
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -O2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  --top-module pcdm_top_tb -Mdir $(2) -o bench \
+	  $(foreach file,$(ECO_INUSE_BENCH_FILES),$(1)/$(file)) $(1)/rtl/models/fakeram7_128x64.sv tests/models/ICGx1_ASAP7_75t_R.v \
+	  $(ECO_INUSE)/src/tb/pcdm_reference_pkg.sv $(ECO_INUSE)/src/tb/pcdm_top_tb.sv > $(2)/build.log 2>&1 \
+	  || { tail -n 20 $(2)/build.log; exit 1; }
+	timeout 600 $(2)/bench +test=single_block +period_ns=1.0 > $(2)/single_block.log 2>&1; \
+	  grep -E "taken|reached|^BENCH" $(2)/single_block.log
+endef
+
+eco-inuse-single-block: $(ECO_INUSE)/src/stamp
+	$(call eco_inuse_bench,$(ECO_INUSE)/src,$(ECO_INUSE)/bench)
+	test "$$(grep '^BENCH' $(ECO_INUSE)/bench/single_block.log | tail -n 1)" = "BENCH PASS"
+
+eco-inuse-single-block-released: $(ECO_INUSE)/src/stamp
+	$(call eco_inuse_bench,.,$(ECO_INUSE)/bench_released)
+	grep -q "^BENCH FAIL" $(ECO_INUSE)/bench_released/single_block.log

@@ -259,6 +259,39 @@ here.
        storage is the two entries and six skid slots, equal to the
        credits.
      - ``test=stalls`` (random ``out_ready``), the bench's rate runs
+   * - IU-1
+     - Release 1.0: codebook c's only block ends in the beat where it
+       starts, and the next block is armed for another codebook, so c
+       leaves RATE.SEL just after its block starts. The lane's set reaches
+       the check through two registers, so for one cycle the block is in no
+       set that the check reads. A one-word block has a second such cycle,
+       between its job and its sent flag. A header or store write whose
+       check falls there is taken (cycle 2 of the block's beat in the
+       bench, and cycle 4 for a one-word block), and the partition maps the
+       block with the new header.
+     - serious
+     - Fixed in release 1.1 by an ECO on the top. The core registers keep
+       the codebook of each block started in the last three cycles, and the
+       lane sets a block's sent flag in the cycle that its first word is
+       driven out rather than a cycle later.
+     - ``test=single_block`` (checks swept over cycles -2 to 20 of the
+       block's beat, header and store writes, one-word and two-word blocks;
+       on 1.0 it takes 3 of 46 header and 3 of 46 store writes)
+   * - IU-2
+     - The interface still gave 1.0's outcome for a write while the only
+       block of c is on its way to a partition, and named a bench run
+       outside the sign-off runs.
+     - minor
+     - The row gives release 1.1's outcome and says what 1.0 does.
+     - the interface's requests that meet
+   * - IU-3
+     - The specification said a lane keeps a block's codebook for four
+       cycles after its first word was written, which no longer matches the
+       lane, and left the launched codebooks out of the in-use set.
+     - minor
+     - The in-use check in the specification describes both terms, with
+       the cycles of the one-word case.
+     - the specification's register crossing
 
 The later changes were reviewed from the requirements, the plan and the
 specification, without the RTL: the framing loop split into an exit loop
@@ -277,3 +310,19 @@ inside a block. The read-to-output limit held in every case with
 ``out_ready`` high around the read. The review also corrected the held
 amount in the specification to 4,244 amplitudes and asked that the latency
 section state how long ``out_ready`` must be high.
+
+The in-use ECO of release 1.1 (IU-1 to IU-3) was reviewed from the
+requirements, the specification, the interface and the RTL patch only,
+without the rest of the RTL and without a simulation. The review worked
+through a header write, a store write, one-word, two-word and beat-spanning
+blocks, a block of c followed by one of another codebook (also in
+consecutive cycles), a retry after PSLVERR, core and APB resets between the
+write and the block, CTRL.EN low and toggled, and a word held in a staging
+FIFO while the partition is not ready. It found the patch closes every
+window for these cases, provided that the started flag and
+``next_codebook`` are registered at the same edge and that ``drain`` covers
+a word that bypasses the FIFO. Both hold in the RTL (``started`` takes
+``block_start``, which starts the block on ``next_codebook``, and ``drain``
+is the bypass or the FIFO read). The review also noted that the sent term's
+overlap with ``st_cb_tags`` is now one cycle shorter than in 1.0, so a
+register added later on either path would open a gap.

@@ -15,6 +15,35 @@ runs R34, R36 and R39 built the same design and flow. Every figure
 below names the run it comes from. Figures that rest on the SRAM's typical-only timing view or on
 the partition's abstract are marked as estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO on the routed top, for
+the in-use check of a codebook whose only block is on its way into a
+partition (Interface, Requests that meet). Release 1.0 carries that fault:
+a header or store write can be taken in one or two ``clk`` cycles after
+the block starts, and the partition then maps the block with the new
+header. With 1.0, software must not rewrite a codebook that the last block
+taken may have used.
+
+The partitions are 1.0's, with the same databases, views and GDS. At the
+top the ECO adds cells and rewires nets, and keeps the outline, every pin
+and every placed cell of 1.0. It adds 12 registers in the core registers
+(``u_core_regs.launched_codebook*``), each on the clock leaf nearest to it
+and in the scan chain next to it, so the chains of 1.0 grow by 12 flops in
+all. Each added register is a scan flop of the kit and carries its own
+inverter. The top's netlist, SPEF, GDS, Liberty, SDC and LEF views are
+written again from the ECO's database; the LEF's pins and obstructions
+are 1.0's, since no pin moved. Timing, power and drop figures of 1.1 name
+their runs below.
+
+The ECO is an all-layer change. The 1.0 layout has no spare cells, so the
+new cells take the fill's sites and base layers change. A metal-only fix
+would need spare cells placed with the 1.0 top, with inputs tied and the
+flops on the clock tree: for this fix, 12 spare scan flops and about 60
+gates (inverters, XNOR2, AND5, OR4 and the cone's AND3 and OA211 cells)
+near the core registers and the two distributor lanes.
+
 Outline and pins
 ----------------
 
@@ -476,13 +505,9 @@ Open limitations
   affected, and the lowest of the 16 measured is 54,545 (bench
   ``test=codebooks``, and the sign-off benches of R34, R39 and R41). Software must not load
   such a codebook where the full rate is needed.
-- A header or store write to a codebook can be taken while the only block
-  of that codebook is on its way from the distributor into a partition's
-  queue, in one or two cycles after the beat that holds the block. The
-  partition then maps that block with the new header (Interface, Requests
-  that meet, bench run ``test=single_block``). Until the RTL is fixed,
-  software should not rewrite a codebook that the last block taken may have
-  used. No bench run has checked a waiting rule.
+- Release 1.0 only: a header or store write to a codebook can be taken
+  while the only block of that codebook is on its way from the distributor
+  into a partition's queue (Release 1.1, above). Release 1.1 refuses it.
 - Held blocks have no latency bound of their own while the input is slower
   than a run of 16 blocks.
 - Flat timing in ``shift`` leaves out the registers behind clock gates

@@ -384,16 +384,16 @@ Codebook store and the in-use check
      - ``test=apb_errors``
    * - The same write while the only block of c is on its way from the
        distributor into a partition's queue
-     - Must be refused. The current RTL takes the write if its check falls
-       in the second ``clk`` cycle after the beat that holds the block is
-       taken, or for a one-word block also in the fourth, and c has left
-       RATE by then. This needs a block that ends in the beat where it
+     - Refused with PSLVERR (release 1.1). Release 1.0 takes the write if
+       its check falls in the second ``clk`` cycle after the beat that holds
+       the block is taken, or for a one-word block also in the fourth, once
+       c has left RATE. This needs a block that ends in the beat where it
        starts, followed by a block of another codebook, for example c
        selected by RATE with CTRL.EN at 0 and the next block armed for
        another codebook. The partition then maps the block with the new
-       header. This is an open fault.
-     - ``test=single_block``, which is not among the sign-off runs (1 of 24
-       header writes taken, and store writes use the same check)
+       header.
+     - ``test=single_block``, a sign-off run of release 1.1 only (it fails
+       on 1.0)
    * - A write whose check meets the last partition leaving codebook c
      - The order is free. The check is made a cycle before the write, so a
        write can be refused although c is free in the next cycle. A refused

@@ -101,11 +101,25 @@ takes about four ``pclk`` cycles.
 The core registers execute each request against the core's copies of
 ``CTRL``, ``RATE`` and the headers. They also hold the block counters and
 the pending arming and make the in-use check. A codebook is in use when it is
-the core's selection or pending arming, is held or tagged in any partition
-(``st_cb_held``, ``st_cb_valid``, ``st_cb_tags``), or sits in a staging
-FIFO. A lane keeps a block's codebook in its set for four cycles after the
-first word was written, to cover the time before the partition shows it in
-``st_cb_tags``.
+the core's selection or pending arming, belongs to a block started in the
+last three cycles, sits in a lane's job or staging FIFO, or is held or tagged
+in any partition (``st_cb_held``, ``st_cb_valid``, ``st_cb_tags``).
+
+A block's codebook must be in one of these sets at every step of its way,
+because the check reads them only through registers. Take a one-word block
+of codebook c that starts in cycle 0, with the next block armed for another
+codebook. c leaves the selection or arming at the end of cycle 0. The core
+registers keep the codebook of each block started in the last three cycles
+(``launched_codebook``, aged with the registered block starts), so the check
+sees c in cycles 1 to 3. The lane's set, which the check reads through its
+own register and a register in the core, shows the job from cycle 3. A lane
+keeps a block's codebook in its set for four cycles from the cycle in which
+its first word is driven out to the partition, so the set has no gap between
+the job or FIFO entry and the partition's ``st_cb_tags``, even for a word
+that waits in the FIFO. Release 1.0 set that term a cycle later, from the
+lane's output register, and had no launched set, so a write whose check fell
+in one of the uncovered cycles was taken (see the interface's requests that
+meet).
 
 The core flags its reset with a level that crosses into ``pclk``
 (``CORE.IN_RESET``). While it is set, any access that needs the core, new

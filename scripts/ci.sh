@@ -79,16 +79,27 @@ function_steps() {
   step block_latency_fault make check-block-latency-fault
 }
 
+# Release 1.1's patched sources: the single_block run passes on the patched
+# RTL and finds the fault on 1.0's, and the ECO configuration's bench runs
+eco_steps() {
+  step eco_sources make build/eco_inuse/src/stamp LEVEL=pcdm_top
+  step eco_single_block make eco-inuse-single-block LEVEL=pcdm_top
+  step eco_single_block_released make eco-inuse-single-block-released LEVEL=pcdm_top
+  step signoff_eco signoff run signoff/pcdm_top_eco_inuse.toml --only lock,design,bench -j 4 --out build/ci/signoff_eco
+}
+
 matcher_steps > build/ci/matcher_steps.txt 2>&1 &
 matcher=$!
 top_steps > build/ci/top_steps.txt 2>&1 &
 top=$!
 function_steps > build/ci/function_steps.txt 2>&1 &
 functions=$!
+eco_steps > build/ci/eco_steps.txt 2>&1 &
+eco=$!
 step signoff_top signoff run signoff/pcdm_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top
 
-wait "$functions" "$top" "$matcher"
-cat build/ci/function_steps.txt build/ci/top_steps.txt build/ci/matcher_steps.txt
+wait "$functions" "$top" "$matcher" "$eco"
+cat build/ci/function_steps.txt build/ci/top_steps.txt build/ci/matcher_steps.txt build/ci/eco_steps.txt
 
 passed=$(grep -l "^pass" build/ci/*.result | wc -l)
 failed=$(grep -l "^fail" build/ci/*.result | wc -l)

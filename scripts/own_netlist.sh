@@ -7,11 +7,16 @@ level=$1
 stage=${2:-place}
 
 if [ "$stage" = final ]; then
-  # the ECO's netlist where the level has one
-  if [ -f "build/$level/7_eco.v" ]; then
-    echo "build/$level/7_eco.v"
+  # the ECO's netlist where the level has one; TOP_BUILD names the top's
+  # folder when it is not the flow's own
+  folder=build/$level
+  if [ "$level" = pcdm_top ] && [ -n "${TOP_BUILD:-}" ]; then
+    folder=$TOP_BUILD
+  fi
+  if [ -f "$folder/7_eco.v" ]; then
+    echo "$folder/7_eco.v"
   else
-    echo "build/$level/6_final.v"
+    echo "$folder/6_final.v"
   fi
   exit 0
 fi

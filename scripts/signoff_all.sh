@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Both levels from the committed sources to GDS, the sign-off command on
-# each, and the project's own checks on the routed levels. Every step runs,
-# and the script fails if any of them did.
+# The block as shipped in release 1.1: both levels from the committed
+# sources to GDS as in 1.0, the in-use ECO on 1.0's routed top, the sign-off
+# command on the partition and on the ECO's top, and the project's own
+# checks on the routed partition and the ECO's top. Every step runs, and the
+# script fails if any of them did.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
@@ -36,6 +38,7 @@ own_checks() {
   step routed_matcher make check-routed LEVEL=pcdm_matcher || own_failed=1
   step routed_top make check-routed LEVEL=pcdm_top || own_failed=1
   step flat_timing make flat-timing || own_failed=1
+  step single_block make eco-inuse-single-block LEVEL=pcdm_top || own_failed=1
   # hand-off views last, since they copy the flat timing reports
   step handoff make handoff || own_failed=1
   return $own_failed
@@ -55,13 +58,20 @@ if [[ " ${failed[*]-} " == *" flow_matcher "* ]]; then
 else
   step flow_top make eco LEVEL=pcdm_top || failed+=(flow_top)
 fi
+if [[ " ${failed[*]-} " == *" flow_top "* ]]; then
+  echo "== flow_eco not run: the top's flow failed"
+  failed+=(flow_eco)
+else
+  step flow_eco make eco-inuse-build LEVEL=pcdm_top || failed+=(flow_eco)
+fi
 wait $matcher_signoff || failed+=(signoff_matcher)
 
 # The own checks read only the flow's databases, so they run beside the
-# top's sign-off
+# ECO top's sign-off; they read the ECO's top and the patched RTL
+export TOP_BUILD=build/eco_inuse
 own_checks &
 own=$!
-step signoff_top signoff run signoff/pcdm_top.toml --record || failed+=(signoff_top)
+step signoff_eco signoff run signoff/pcdm_top_eco_inuse.toml --record || failed+=(signoff_eco)
 wait $own || failed+=(own_checks)
 
 grep -h "^SIGNOFF" build/signoff_all/signoff_*.log

@@ -1,0 +1,105 @@
+# Timing stage of the in-use ECO, on its routed and extracted database in a
+# session of its own. Where setup in func at the slow corner is below the
+# ECO's margin, the cells that the ECO made or rewired on the failing paths
+# take the faster threshold of the same footprint, so that no wire changes
+# and no other cell of 1.0 is touched. The sent flags' paths, which start at
+# the partitions' ready flops, took two more levels in the ECO.
+
+set results $::env(RESULTS_DIR)
+read_db $results/7_eco.odb
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+source flow/scripts/report.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/7_eco.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set margin $::env(ECO_INUSE_SETUP_MARGIN)
+
+set touched [dict create]
+set file [open $results/eco_cells.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set touched [string map {\\ {}} $name] 1
+}
+close $file
+
+proc func_setup {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set wns [sta::worst_slack -max -scene slow]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  return $wns
+}
+
+puts [format "ECO timing: setup %+.1f ps in func at the slow corner, hold %+.1f ps at the fast corner" \
+  [func_setup] [sta::worst_slack -min -scene fast]]
+
+# Drivers of the nets into the ECO's cells, taken only once the ECO's own
+# cells are all at the low threshold
+set drivers [dict create]
+dict for {name one} $touched {
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet [string map {[ \\[ ] \\]} $name]] -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+
+set swapped 0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  if {$pass == 4} {
+    set touched [dict merge $touched $drivers]
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set names {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      set name [get_full_name $cell]
+      if {[dict exists $touched $name] && [string match *_ASAP7_75t_R [get_property $cell ref_name]]
+          && [string first {[} $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set names [lsort -unique $names]
+  if {[llength $names] == 0} {
+    if {$pass < 4} {
+      set pass 3
+      continue
+    }
+    break
+  }
+  foreach name $names {
+    set master [get_property [get_cells $name] ref_name]
+    replace_cell $name [string range $master 0 end-1]L
+    incr swapped
+  }
+  puts [format "ECO timing pass %d: %d cells to the low threshold, setup %+.1f ps" $pass [llength $names] [func_setup]]
+}
+
+set setup [func_setup]
+set hold [sta::worst_slack -min -scene fast]
+puts [format "ECO timing: %d cells swapped; setup %+.1f ps in func at the slow corner, hold %+.1f ps at the fast corner" \
+  $swapped $setup $hold]
+
+# Same footprints and pins, so the wires stand; the database, netlist and
+# parasitics are written again
+write_db $results/7_eco.odb
+write_def $results/7_eco.def
+write_verilog $results/7_eco.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/7_eco.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
+report_stage 7_eco_timing
