@@ -21,6 +21,21 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set margin $::env(ECO_INUSE_SETUP_MARGIN)
 
+# A net named as an instance takes the suffix _out: Verilog keeps one name
+# space for both, and the ECO named the compare gates' outputs after the
+# gates, which left 30 nets unannotated in the netlist that sign-off reads
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match eco_inuse_* $name] && [$block findInst $name] ne "NULL"} {
+    if {![$net rename ${name}_out]} {
+      error "net $name could not be renamed"
+    }
+    incr renamed
+  }
+}
+puts "ECO timing: $renamed nets renamed"
+
 set touched [dict create]
 set file [open $results/eco_cells.txt]
 foreach name [split [string trim [read $file]] "\n"] {

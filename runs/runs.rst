@@ -134,6 +134,11 @@ R41    pcdm_top      28  33,135    +24.0       0         +8.8      --     --   9
 R41    pcdm_top      28  33,135    +20.4       0         +10.0     0      --   95,349, 82%        9f6084e, groute
 R41    pcdm_top      28  33,135    -19.0       -0.033    -10.0     0      0    95,349, 82%        9f6084e, final
 R41    pcdm_top      28  33,135    +9.8        0         +8.0      0      0    95,373, 82%        9f6084e, ECO
+R42    pcdm_matcher  28  63,934    +6.5        0         +6.8      0      0    10,757, 49%        e0e79ff, ECO
+R42    pcdm_top      28  33,135    +9.8        0         +8.0      0      0    95,373, 82%        e0e79ff, ECO
+R43    pcdm_top      28  33,245    -40.5       -0.53     +8.0      0      0    95,384, 82%        1.1 ECO, routed
+R44    pcdm_top      28  33,245    -11.9       -0.07     +7.9      0      0    95,384, 82%        1.1 ECO, routed
+R44    pcdm_top      28  33,245    +10.8       0         +7.9      0      0    95,384, 82%        1.1 ECO, timing
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -149,6 +154,6 @@ closure attempt), R32 and R33 (the closing run and the ECO's marker rounds), R34
 closing run of both levels), R35 to R38 (the scan head, the closing run
 as one command, and the ECO's timing round), R39 and R40 (the closing run
 that signs both levels off, and the hand-off build's fixes), R41 (the
-release run of release 1.0),
-and the window width. The
+release run of release 1.0), R42 to R44 (1.0 rebuilt, and the in-use ECO
+of release 1.1), and the window width. The
 sign-off runs write their figures to ``signoff.csv``.
