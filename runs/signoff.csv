@@ -30,3 +30,19 @@ pcdm_top,setup_slack_ns,0.009848
 pcdm_top,synth_cells,33129
 pcdm_top,timed_endpoints,20016
 pcdm_top,wire_length_um,391816
+pcdm_top_eco_inuse,bench_amps_per_kcycle,57142
+pcdm_top_eco_inuse,bench_amps_per_kcycle_lowest,54545
+pcdm_top_eco_inuse,bench_amps_per_kcycle_uniform,54545
+pcdm_top_eco_inuse,cell_area_um2,4720.97
+pcdm_top_eco_inuse,core_area_um2,116577
+pcdm_top_eco_inuse,die_area_um2,118192
+pcdm_top_eco_inuse,excepted_endpoints,1772
+pcdm_top_eco_inuse,exceptions,8
+pcdm_top_eco_inuse,hold_slack_ns,0.007904
+pcdm_top_eco_inuse,max_delays_ns,1
+pcdm_top_eco_inuse,period_ns,1
+pcdm_top_eco_inuse,power_mw,133.826
+pcdm_top_eco_inuse,setup_slack_ns,0.010758
+pcdm_top_eco_inuse,synth_cells,33239
+pcdm_top_eco_inuse,timed_endpoints,20064
+pcdm_top_eco_inuse,wire_length_um,392720

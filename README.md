@@ -16,13 +16,57 @@ along the south edge, the strip of top logic along the north edge with the
 codebook store's two SRAMs in its west third, and the 25 x 25 um keep-out in
 the north-east corner. The M8 and M9 power mesh is left out of the picture.
 
-**Status: release 1.0, commit 9f6084e, signed off at both levels.** The
-release run R41 (record `runs/r41_release_run.rst`) is one `make signoff`
-from a clean clone of 9f6084e with an empty build folder, at eight threads
-a run. It rebuilt both levels from synthesis to GDS with their ECO stages,
-the partition's views and the top on them, ran `signoff run --record` on
-both levels, every own check and the hand-off build, and ended
-`signoff: every step passed` after 4 h 26 min. `signoff run --release` then ran on its build at each level.
+**Status: release 1.0, commit 9f6084e, is signed off at both levels.
+Release 1.1, release 1.0 with the in-use ECO on the routed top, is built
+(R44, figures of the commit that adds this README text) but not signed
+off: its top configuration misses one goal, hold no worse than the start
+database's, by 0.055 ps, and its release run has not been made.**
+
+Release 1.0 carries one functional fault. A header or store write to a
+codebook is taken, instead of refused with PSLVERR, when its in-use check
+falls in one of two cycles while the codebook's only block is on its way
+into a partition, which then maps that block with the new header
+(design review IU-1). 1.0's sign-off runs leave the bench run that shows
+it, `test=single_block`, out, so 1.0's top SIGNOFF PASS says nothing about
+this fault. Release 1.1 fixes it.
+
+Release 1.1 (record `runs/r42_inuse_eco.rst`):
+
+- The fix is a patch of two top-level modules (`eco/inuse_rtl.patch`): the
+  core registers keep the codebooks of the blocks started in the last three
+  cycles, and each distributor lane sets a block's sent flag in the cycle
+  that its first word leaves. The widened `test=single_block` is a patch of
+  the bench (`eco/inuse_tb.patch`). 1.0's RTL, bench, constraints, flow
+  scripts and sign-off configurations are unchanged, and `make` still
+  builds 1.0's databases.
+- `eco/inuse.tcl` makes the fix on the routed 1.0 top, by name: 71 cells
+  added, none removed or moved, every 1.0 pin, outline and placed cell
+  kept; the partitions are 1.0's databases, views and GDS.
+- `pcdm_top_eco_inuse` (`signoff/pcdm_top_eco_inuse.toml`, the top's locked
+  limits, a `[frozen]` table on the routed 1.0 top, and goals on the frozen
+  figures and slack): on R44 every check passes but `goals`, where hold at
+  FF reads +7.904 ps against the start's +7.959 ps, so it is **SIGNOFF
+  FAIL**, and **SIGNOFF OPEN** with that row in `signoff/pending`.
+  `test=single_block` is among its twelve bench runs and passes on the
+  patched RTL and the ECO's netlist. The same run fails on the 1.0 RTL (3 of 46 header and
+  3 of 46 store writes taken).
+- The 1.0 configuration `signoff/pcdm_top.toml`, run on the rebuilt 1.0 top
+  of R42 with 1.0's bench runs: SIGNOFF PASS (30 checks); the partition
+  of R42: SIGNOFF PASS (28 checks).
+- Own checks on the ECO's top, R44: all pass (scan shift through 9 chains
+  and 44,462 flops, four-state on the patched RTL and the ECO's netlist,
+  read-to-output 5 to 6 cycles, block latency 76 and 77 cycles, cell mix,
+  routed floorplan, flat timing `func` SS setup +6.5 ps and FF hold +6.8 ps,
+  `shift` +599.7 ps and +7.9 ps), and the hand-off build (`HANDOFF PASS`,
+  SDC check 0.00 ps, 157 files).
+
+Release 1.0 (record `runs/r41_release_run.rst`): the release run R41 is
+one `make signoff` from a clean clone of 9f6084e with an empty build
+folder, at eight threads a run. It rebuilt both levels from synthesis to
+GDS with their ECO stages, the partition's views and the top on them, ran
+`signoff run --record` on both levels, every own check and the hand-off
+build, and ended `signoff: every step passed` after 4 h 26 min. `signoff
+run --release` then ran on its build at each level.
 
 - `pcdm_matcher`: **SIGNOFF PASS** (27 checks); with `--release`,
   **SIGNOFF PASS** (28 checks, the record check against R41's figures
@@ -39,7 +83,8 @@ between change only records and documents. R41 does not repeat R39's
 figures: the tree stage's detailed placement mirrored one cell more in
 R41 from the same database, and the partition's layout, and with its views
 the top's, came out different from there on (the record traces it). Both
-runs pass; the README's figures are R41's, the release's.
+runs pass; the README's figures are R41's, the release's. R42 rebuilt
+R41's layouts at both levels.
 
 Figures below come from R41 unless a row names another run.
 
@@ -75,6 +120,22 @@ the 1.5 mW taken for each SRAM. Runs are listed in `runs/runs.rst`.
 | mutants | 26 of 30, 14 of 20 in control | partition 93% and 100% in control; top 100% and 90% in control (survivors 92 and 101) | R41 sign-off |
 | hand-off SDC | within 1 ps of sign-off's slack | 0.00 ps at both levels, `func` and `shift`, slow and fast | `make handoff`, R41 |
 
+Release 1.1's top, R44 (`pcdm_top_eco_inuse` sign-off on the ECO's
+database, start database the rebuilt 1.0 top of R42):
+
+| figure | start (1.0, R42) | ECO (R44) | goal |
+|---|---|---|---|
+| setup at SS, `func` | +9.85 ps | +10.76 ps | no worse: met |
+| hold at FF | +7.96 ps | **+7.90 ps** | no worse: **missed by 0.055 ps** |
+| setup at TT and FF, `func` | +173.4 and +252.0 ps (R41) | +175.6 and +255.2 ps | slack >= 0 |
+| setup in `shift` at SS | +302.4 ps (R41) | +302.4 ps | slack >= 0 |
+| cells added, removed, moved, resized | -- | 71, 0, 0, 22 | at most 110, 0, 0, 44 |
+| nets rerouted | -- | 332 | at most 440 |
+| static IR drop (estimate), power (estimate) | 1.65%, 133.8 mW | 1.65%, 133.8 mW | at most 2% |
+| clock slew at TT, port skew | 59.7 ps, 40.5 ps (R41) | 59.65 ps, 39.3 ps | 60 ps, 50 ps |
+| DRC | 0 beyond the stock classes | 0 beyond the stock classes (244 windows) | -- |
+| mutants | 100%, 90% in control | 100%, 90% in control (survivors 92 and 101) | 26 of 30, 14 of 20 |
+
 ## What is closed and what is open
 
 Closed:
@@ -106,6 +167,11 @@ Closed:
 - The hand-off build (`make handoff`): every view of both levels, the
   stand-alone SDC per mode and corner within 0.00 ps of sign-off's slack,
   and the file list with sizes and checksums in the run record.
+- The in-use fault of release 1.0, fixed in release 1.1 by the ECO on the
+  routed top (R44): the ECO configuration runs `test=single_block`, which
+  sweeps the write's check over cycles -2 to 20 of the block's beat for
+  one-word and two-word blocks, header and store writes, and passes; the
+  ECO's frozen figures and slack meet their goals (below).
 - The project's own checks, each seen to fail on a damaged input: scan
   shift through every chain of both routed netlists, the four-state run on
   the RTL and both netlists, the read-to-output and block latency, the
@@ -137,9 +203,24 @@ Open (`signoff/pending` and below):
   layout parted from there (R41 gave R32 and R33's figures, R39 R21's and
   R34's). The mirroring step is still in the flow; both sets of figures
   pass sign-off.
-- A header or store write to a codebook can be taken while the only block
-  of that codebook is on its way into a partition, which then maps it with
-  the new header (RTL fault, bench run `test=single_block`, 1 of 24 writes).
+- Release 1.0 keeps the in-use fault (design review IU-1): 1.0's sign-off
+  runs leave `test=single_block` out, and the run fails on 1.0's RTL.
+- Release 1.1 has no release run yet: one `make signoff` from a clean clone
+  of its release commit with an empty build folder, then `signoff run
+  --release` on `pcdm_matcher` and `pcdm_top_eco_inuse`. R44's ECO and
+  sign-off ran on R42's rebuild of 1.0, step by step rather than as one
+  command.
+- The in-use fix's margins: the lane's sent term now overlaps the
+  partition's `st_cb_tags` by three cycles where 1.0's overlapped by four,
+  so a register added later on either path would open a gap (design
+  review). The bench sweeps the write's check from a stopped, idle
+  distributor; a block held behind a full staging FIFO is checked by
+  `staged_codebooks` in `test=short_blocks` but not swept cycle by cycle.
+  The bench's prediction of the check cycle (six `clk` edges after the
+  access phase's first `pclk` edge) comes from the RTL's request path, and
+  each round fails if the measured edge differs.
+- The ECO's top is all-layer: 1.0's layout has no spare cells (integration
+  notes, Release 1.1).
 - Sustained rate at a general codebook: a legal codebook with one-bit
   prefixes is estimated at 38,100 amplitudes per 1,000 cycles, because the
   compaction holds 16 codewords a pass (design review AR-1). No codebook of
@@ -147,7 +228,11 @@ Open (`signoff/pending` and below):
 - Mutants that survive: in the partition the output buffer's next write
   word and the queue's bypass limit, which change only cycle timing; at the
   top the interleaver's quiet count (a drain 8 cycles early) and the lane's
-  `sent` reset value, argued equivalent at the ports but not proven.
+  `sent` reset value, argued equivalent at the ports but not proven. Both
+  survive in R44 on the patched RTL too; the `sent` logic is the ECO's, and
+  the argument is that all-ones flags hold every codebook in use for the
+  four cycles after a core reset, while the core refuses every access
+  until the APB side has echoed the reset, at least two `pclk` cycles.
 - The clock arrival at the port registers spreads 40.8 ps from each bus's
   mean in the partition and 40.5 ps at the top (R41; R39: 41.3 and
   28.9 ps), inside sign-off's 50 ps but above the plan's 30 ps.
@@ -207,9 +292,19 @@ The flow, one stage a script with a checkpoint each, under `build/LEVEL/`
     make flat-timing                      # both levels' routed netlists and SPEF together in OpenSTA
     make handoff                          # the hand-off views below, into build/handoff/LEVEL
     make pictures                         # the layout pictures in runs/
+    make eco-inuse                        # release 1.1: both levels as above, then the in-use ECO into build/eco_inuse
+    make eco-inuse-single-block           # the patched bench's single_block run on the patched RTL (must pass)
+    make eco-inuse-single-block-released  # the same run on 1.0's RTL (must fail)
 
-`make signoff` runs all of it from a clean checkout, then `signoff run` on
-both levels and the own checks (`scripts/signoff_all.sh`), with the
+Own checks, flat timing and the hand-off build read the ECO's top with
+`TOP_BUILD=build/eco_inuse` (and the patched RTL where they simulate it).
+Release 1.0's top configuration stays runnable on a 1.0 build:
+`signoff run signoff/pcdm_top.toml`.
+
+`make signoff` builds release 1.1: all of it from a clean checkout, the
+in-use ECO, then `signoff run` on the partition and on
+`pcdm_top_eco_inuse`, and the own checks on the ECO's top
+(`scripts/signoff_all.sh`), with the
 partition's sign-off beside the top's flow and the own checks and the
 hand-off build beside the top's sign-off. In R41 it took 4 h 26 min at
 eight threads: the partition 2 h 13 min from synthesis to its views, the
