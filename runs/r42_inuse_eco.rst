@@ -29,7 +29,13 @@ store writes, and fails when a cycle of the range is not reached. On the
     BENCH FAIL: 10 errors
 
 The other four errors are the wrong amplitudes that the partition then
-maps with the new header. On the patched RTL every series reports
+maps with the new header. The same run fails on 1.0's netlists too: sign-off's
+gate simulation (``--only gatesim``, the ECO configuration's bench on
+R42's 1.0 synthesis and routed top) failed ``test=single_block`` from all
+four starts on both netlists with the same six writes taken, and passed
+the other eleven runs::
+
+    fail final/test=single_block: fails from seed1, seed2, seed3, ones: BENCH FAIL: 10 errors, after: ERROR 4049.1 ns: round 4: header write to codebook 2 taken with its check in cycle 2 of the beat of its only block, a one-word block On the patched RTL every series reports
 ``checks reached 23 of the 23 cycles -2 to 20 of the beat`` and the run
 ends ``0 of 46 header writes taken``, ``0 of 46 store writes taken``,
 ``BENCH PASS``.
