@@ -583,9 +583,10 @@ $(ECO_INUSE)/7_eco.odb: build/pcdm_top/7_eco.odb $(ECO_INUSE)/difference.txt eco
 	@test -s $@
 
 # The timing stage rewrites the routed database in place, and a failure
-# leaves the routed one
+# leaves the routed one. Hold floor: the start database's worst hold at the
+# fast corner (+7.96 ps, R42) plus 1 ps
 $(ECO_INUSE)/timing.done: $(ECO_INUSE)/7_eco.odb eco/inuse_timing.tcl
-	$(ECO_INUSE_ENV) ECO_INUSE_SETUP_MARGIN=20 $(OPENROAD) eco/inuse_timing.tcl > $(ECO_INUSE_LOGS)/eco_timing.log 2>&1 \
+	$(ECO_INUSE_ENV) ECO_INUSE_SETUP_MARGIN=20 ECO_INUSE_HOLD_FLOOR=9 $(OPENROAD) eco/inuse_timing.tcl > $(ECO_INUSE_LOGS)/eco_timing.log 2>&1 \
 	  || { tail -n 30 $(ECO_INUSE_LOGS)/eco_timing.log; exit 1; }
 	@grep -E "^(ECO timing|Timing)" $(ECO_INUSE_LOGS)/eco_timing.log
 	touch $@

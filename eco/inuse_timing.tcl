@@ -99,6 +99,96 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   puts [format "ECO timing pass %d: %d cells to the low threshold, setup %+.1f ps" $pass [llength $names] [func_setup]]
 }
 
+# Hold. The ECO's new flops load the clock leaves that they hang on, so
+# those leaves clock their other flops a little later, and a path captured
+# there from another leaf loses hold (R44: u_codebook_store.load_partition[1]
+# SI, from +10.9 ps in 1.0 to +7.9 ps, on clknet_leaf_168_clk_regs with five
+# new flops). Each endpoint below the floor that the ECO reached (captured
+# on a leaf that it loaded, or on a path through one of its cells) has its
+# launching flop take the regular threshold of the same footprint, which
+# delays the launch at every corner; the swap stands only if that endpoint's
+# hold rises and setup at the slow corner in func through the flop keeps the
+# margin. No wire changes.
+set floor $::env(ECO_INUSE_HOLD_FLOOR)
+set leaves [dict create]
+dict for {name one} $touched {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO cell $name is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict set leaves [$net getName] 1
+    }
+  }
+}
+puts "ECO timing: clock leaves that the ECO loaded: [lsort [dict keys $leaves]]"
+
+proc clock_net {cell} {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin eq ""} {
+    return ""
+  }
+  return [get_full_name [get_nets -of_objects $pin]]
+}
+
+proc endpoint_hold {pin} {
+  set path [find_timing_paths -path_delay min -scenes fast -to $pin -group_path_count 1 -endpoint_path_count 1]
+  return [get_property $path slack]
+}
+
+set hold_swapped 0
+set tried [dict create]
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $floor] {
+    set end [get_property $path endpoint]
+    set reached [dict exists $leaves [clock_net [get_cells -of_objects $end]]]
+    foreach point [get_property $path points] {
+      if {[dict exists $touched [get_full_name [get_cells -of_objects [get_property $point pin]]]]} {
+        set reached 1
+      }
+    }
+    set start [get_cells -of_objects [get_property $path startpoint]]
+    set name [get_full_name $start]
+    if {$reached && ![dict exists $tried $name] && [string match *_ASAP7_75t_L [get_property $start ref_name]]
+        && [clock_net $start] ne ""} {
+      lappend candidates [list $name [get_full_name $end] [get_property $path slack]]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    break
+  }
+  foreach candidate $candidates {
+    lassign $candidate name end before
+    dict set tried $name 1
+    set master [get_property [get_cells $name] ref_name]
+    replace_cell $name [string range $master 0 end-1]R
+    set after [endpoint_hold [get_pins $end]]
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set setup_path [find_timing_paths -path_delay max -scenes slow -through $output -group_path_count 1]
+    set through [expr {$setup_path eq "" ? 1e9 : [get_property $setup_path slack]}]
+    if {$after > $before && $through >= $margin} {
+      incr hold_swapped
+      puts [format "ECO timing: %s to the regular threshold, hold at %s %+.2f to %+.2f ps, setup through it %+.1f ps" \
+        $name $end $before $after $through]
+    } else {
+      replace_cell $name $master
+      puts [format "ECO timing: %s kept, hold at %s %+.2f to %+.2f ps, setup through it %+.1f ps" \
+        $name $end $before $after $through]
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+puts "ECO timing: $hold_swapped launching flops to the regular threshold for hold"
+
 set setup [func_setup]
 set hold [sta::worst_slack -min -scene fast]
 puts [format "ECO timing: %d cells swapped; setup %+.1f ps in func at the slow corner, hold %+.1f ps at the fast corner" \

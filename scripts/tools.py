@@ -46,6 +46,9 @@ def cell_models(work):
             libs.append(found[0])
     script = "".join("read_liberty -ignore_miss_func %s; " % lib for lib in libs)
     os.makedirs(work, exist_ok=True)
-    run(["yosys", "-q", "-p", script + "write_verilog -noattr " + path + ".tmp"], path + ".log", 300)
-    os.rename(path + ".tmp", path)
+    # Checks that run side by side may write the models at once: each
+    # writes its own file and renames it into place
+    temporary = "%s.%d.tmp" % (path, os.getpid())
+    run(["yosys", "-q", "-p", script + "write_verilog -noattr " + temporary], temporary + ".log", 300)
+    os.replace(temporary, path)
     return path

@@ -18,9 +18,12 @@ the north-east corner. The M8 and M9 power mesh is left out of the picture.
 
 **Status: release 1.0, commit 9f6084e, is signed off at both levels.
 Release 1.1, release 1.0 with the in-use ECO on the routed top, is built
-(R44, figures of the commit that adds this README text) but not signed
-off: its top configuration misses one goal, hold no worse than the start
-database's, by 0.055 ps, and its release run has not been made.**
+but not yet signed off. On R44 its top configuration missed one goal, hold
+no worse than the start database's, by 0.055 ps. The ECO's timing stage
+now sets the launching flop of that path to the regular threshold (R45:
+hold at FF +16.6 ps on that path, +8.0 ps worst, by the flow's own timing
+after the stage); R45's sign-off and the release run of 1.1 are not
+recorded in this README yet, so the figures below are still R44's.**
 
 Release 1.0 carries one functional fault. A header or store write to a
 codebook is taken, instead of refused with PSLVERR, when its in-use check
