@@ -313,6 +313,14 @@ pictures:
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pcdm_top/7_eco.def -rd width=1280 \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) build/pcdm_matcher/views/pcdm_matcher.lef" -rd out=runs/pcdm_top_final.png
 
+# The ECO's top with the cells that the ECO added or rewired marked
+pictures-eco:
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_INUSE)/7_eco.def -rd width=1280 \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) build/pcdm_matcher/views/pcdm_matcher.lef" \
+	  -rd highlight=$(ECO_INUSE)/eco_cells.txt \
+	  -rd highlight_caption="cells that the in-use ECO added or rewired ($$(grep -c . $(ECO_INUSE)/eco_cells.txt))" \
+	  -rd out=runs/pcdm_top_eco_inuse.png
+
 # An OpenROAD script in the level's settings, for debugging
 run-tcl:
 	SIGNOFF_MODE=flow $(OPENROAD) $(SCRIPT)

@@ -32,7 +32,11 @@ and every placed cell of 1.0. It adds 12 registers in the core registers
 (``u_core_regs.launched_codebook*``), each on the clock leaf nearest to it
 and in the scan chain next to it, so the chains of 1.0 grow by 12 flops in
 all. Each added register is a scan flop of the kit and carries its own
-inverter. The top's netlist, SPEF, GDS, Liberty, SDC and LEF views are
+inverter. One register of 1.0, ``u_codebook_store.request_reg[2]``, takes
+the regular threshold in place of the low one (same footprint, no wire
+moved): five of the new flops hang on the clock leaf of the flop that its
+scan link feeds, ``load_partition[1]``, and the later capture took that
+link's hold below 1.0's worst (R44, R45). The top's netlist, SPEF, GDS, Liberty, SDC and LEF views are
 written again from the ECO's database; the LEF's pins and obstructions
 are 1.0's, since no pin moved. Timing, power and drop figures of 1.1 name
 their runs below.

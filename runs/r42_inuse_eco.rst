@@ -1,4 +1,4 @@
-R42 to R44: the in-use ECO of release 1.1
+R42 to R45: the in-use ECO of release 1.1
 =========================================
 
 Release 1.1 is release 1.0 with one functional fix, made as an ECO on the
@@ -218,3 +218,61 @@ Not run: the release run of 1.1 (one ``make signoff`` from a clean clone
 and ``signoff run --release``); ``make signoff`` as one command with the
 ECO, whose steps were run one by one here; the layout pictures were not
 drawn again for the ECO's top, whose change is 71 cells.
+
+R45: a hold step in the timing stage
+------------------------------------
+
+The path that R44 missed was traced on R44's sign-off timing (``func``,
+FF). It is 1.0's scan link from ``u_codebook_store.request_reg[2]`` QN to
+``load_partition[1]`` SI, launched on ``clknet_leaf_165_clk_regs`` and
+captured on ``clknet_leaf_168_clk_regs``. The ECO hung five of its twelve
+new flops on leaf 168 (``launched_codebook[0]`` and ``[1]``,
+``launched_codebook_before[0]`` to ``[2]``), which raised that leaf's load
+to 17 pins and 19.1 fF and delays its flops' clock; the link read
++10.89 ps with 1.0's configuration on R42 and +7.90 ps on R44. No data net
+of the path was touched.
+
+The timing stage now ends with a hold step. Every endpoint below a floor,
+the start database's worst hold at the fast corner (+7.96 ps, R42) plus
+1 ps, that the ECO reached (captured on a clock leaf that one of its flops
+loads, or on a path through one of its cells) has its launching flop of
+the low threshold given the regular threshold of the same footprint. The
+swap stands only where that endpoint's hold rises and setup at the slow
+corner in ``func`` through the flop keeps the 20 ps margin; no wire
+changes. On R44's database the step found one endpoint::
+
+    ECO timing: u_codebook_store.request_reg[2]$_SDFF_PN0_ to the regular threshold, hold at u_codebook_store.load_partition[1]$_SDFFE_PN0P_/SI +7.90 to +16.64 ps, setup through it +425.9 ps
+    ECO timing: 1 launching flops to the regular threshold for hold
+    Timing: setup WNS 10.8 ps, TNS 0.0 ps (slow); hold WNS 8.0 ps, TNS 0.0 ps (fast)
+
+R45 is R44's database after that step: the stage ran on R44's timed
+database, where the rename and the setup passes had nothing left to do,
+so a clean build, which runs the stage once, does the same three things
+in one session. The GDS was streamed again.
+
+``signoff run signoff/pcdm_top_eco_inuse.toml`` on R45 (without
+``--record``, four jobs, beside the first hours of the release run)::
+
+    PASS  equiv        6 of 6 items passed, 667 s
+    PASS  frozen       4 of 4 items passed, 128 s
+    PASS  slack        36 of 36 items passed, 228 s
+    PASS  bench        16 of 16 items passed, 1035 s
+    PASS  gatesim      24 of 24 items passed, 1467 s
+    PASS  mutants      2 of 2 items passed, 3271 s
+    PASS  drc          3 of 3 items passed, 4372 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... setup_slack_ns=0.010758 hold_slack_ns=0.007959 ...
+    SIGNOFF PASS pcdm_top_eco_inuse: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its goals read cells added 71 (at most 110), removed 0, moved 0, resized
+23 (at most 44), nets rerouted 332 (at most 440), setup 0.010758 ns (at
+least 0.00984) and hold 0.007959 ns (at least 0.00795). The record check
+compared with the figures that R44's ``--record`` run had written. Surviving
+mutants are again 92 and 101.
+
+The worst hold at FF is now the start's own path, ``ram_wdata[44]`` into a
+store SRAM, at +7.959 ps, as in 1.0; the load_partition link reads
++16.64 ps. Setup at SS, TT and FF and hold at TT and SS are R44's figures.
+The frozen figures are R44's but one cell more resized (23).
+

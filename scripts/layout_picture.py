@@ -1,6 +1,11 @@
 """Floorplan picture of a placed or routed level, from its DEF and the kit's LEFs.
 
 Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd lefs="A.lef B.lef" -rd out=FILE.png
+  [-rd highlight=NAMES.txt -rd highlight_caption=TEXT]
+
+highlight names instances, one a line (DEF escapes allowed), that are drawn
+in their own colour, each enlarged to a few pixels so that one cell shows;
+a name that is not in the DEF stops the script.
 """
 
 import os
@@ -31,6 +36,8 @@ colors = {
     "sram": 0x2E9E6B,
     "sram frame": 0x145A3A,
     "keepout": 0xC0392B,
+    "highlight": 0xE67E22,
+    "highlight frame": 0x8E3B00,
     "die": 0x333333,
     "core": 0x9AA3AE,
     "text": 0x202020,
@@ -97,9 +104,17 @@ for x, y, length in row_boxes:
     rows.insert(pya.Box(x, y, x + length, y + row_height))
 rows.merge()
 
+highlight_file = globals().get("highlight", "")
+highlight_names = set()
+if highlight_file:
+    with open(highlight_file) as stream:
+        highlight_names = {line.strip().replace("\\", "") for line in stream if line.strip()}
+
 # Instances by kind
 # Vias have no outline and go with the physical-only cells.
 cells = pya.Region()
+highlighted = pya.Region()
+found = set()
 srams = []
 blocks = []
 for inst in top.each_inst():
@@ -116,6 +131,13 @@ for inst in top.each_inst():
         blocks.append((box, str(inst.property("name")), master.name))
     else:
         cells.insert(box)
+    name = str(inst.property("name")).replace("\\", "")
+    if name in highlight_names:
+        highlighted.insert(box)
+        found.add(name)
+missing = highlight_names - found
+if missing:
+    raise RuntimeError(f"{def_file}: {len(missing)} highlighted names not placed, such as {sorted(missing)[0]}")
 
 core = rows.bbox()
 for box, *_ in blocks + srams:
@@ -188,6 +210,8 @@ if not keepouts.is_empty():
     entries.append(("keepout", f"keep-out, {blocked[0]} to {blocked[-1]} blocked" if blocked else "keep-out"))
 if show_wires:
     entries.append(("wires", "signal wires"))
+if highlight_names:
+    entries.append(("highlight", globals().get("highlight_caption", "highlighted cells")))
 
 legend_size = 16
 swatch = int(legend_size * units_per_pixel)
@@ -254,6 +278,8 @@ draw("wires", wires + legend_of("wires"), colors["wires"])
 draw("cells", cells.merged() + legend_of("cells"), colors["cells"])
 draw("partition", boxes(blocks) + legend_of("partition"), colors["partition"], colors["partition frame"], line=2)
 draw("sram", boxes(srams) + legend_of("sram"), colors["sram"], colors["sram frame"])
+draw("highlight", highlighted.sized(int(3 * units_per_pixel)).merged() + legend_of("highlight"),
+     colors["highlight"], colors["highlight frame"])
 draw("keepout", hatched(keepouts + legend_of("keepout")), colors["keepout"])
 draw("core", pya.Region(core), colors["background"], colors["core"], pattern=1)
 draw("die", pya.Region(die), colors["background"], colors["die"], pattern=1, line=2)
@@ -283,4 +309,4 @@ frame = pya.DBox(
 height = int(round(width * frame.height() / frame.width()))
 view.save_image_with_options(out, width, height, 0, 2, 0, frame, False)
 print(f"wrote {out} ({width} x {height}): {len(blocks)} blocks, {len(srams)} SRAMs, "
-      f"{cells.count()} cells, {keepouts.count()} keep-outs")
+      f"{cells.count()} cells, {keepouts.count()} keep-outs, {len(found)} highlighted")
