@@ -548,7 +548,17 @@ eco-inuse:
 	$(MAKE) eco LEVEL=pcdm_top
 	$(MAKE) eco-inuse-build LEVEL=pcdm_top
 
-eco-inuse-build: $(ECO_INUSE)/7_eco.gds
+eco-inuse-build: $(ECO_INUSE)/7_eco.gds $(ECO_INUSE)/start_goals.toml
+
+# Slack goals of the ECO's configuration: sign-off's slack check of the 1.0
+# configuration on the start database, whichever of 1.0's two layouts the
+# rebuild gave (the 1.0 flow does not repeat exactly)
+$(ECO_INUSE)/start_goals.toml: build/pcdm_top/7_eco.odb signoff/pcdm_top.toml flow/constraints/pcdm_top.sdc \
+  eco/inuse_start_goals.py
+	@mkdir -p $(ECO_INUSE_LOGS)
+	signoff run signoff/pcdm_top.toml --only slack --out $(ECO_INUSE)/start_signoff -j 4 \
+	  > $(ECO_INUSE_LOGS)/start_signoff.log 2>&1 || { tail -n 20 $(ECO_INUSE_LOGS)/start_signoff.log; exit 1; }
+	python3 eco/inuse_start_goals.py $(ECO_INUSE)/start_signoff/report.json $@
 
 $(ECO_INUSE)/src/stamp: $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) $(ECO_INUSE_PATCHES)
 	rm -rf $(ECO_INUSE)/src
@@ -591,10 +601,11 @@ $(ECO_INUSE)/7_eco.odb: build/pcdm_top/7_eco.odb $(ECO_INUSE)/difference.txt eco
 	@test -s $@
 
 # The timing stage rewrites the routed database in place, and a failure
-# leaves the routed one. Hold floor: the start database's worst hold at the
-# fast corner (+7.96 ps, R42) plus 1 ps
-$(ECO_INUSE)/timing.done: $(ECO_INUSE)/7_eco.odb eco/inuse_timing.tcl
-	$(ECO_INUSE_ENV) ECO_INUSE_SETUP_MARGIN=20 ECO_INUSE_HOLD_FLOOR=9 $(OPENROAD) eco/inuse_timing.tcl > $(ECO_INUSE_LOGS)/eco_timing.log 2>&1 \
+# leaves the routed one. Setup margin 20 ps, or the start's setup plus 1 ps;
+# hold floor the start's worst hold plus 1 ps (both from start_goals)
+$(ECO_INUSE)/timing.done: $(ECO_INUSE)/7_eco.odb eco/inuse_timing.tcl $(ECO_INUSE)/start_goals.toml
+	$(ECO_INUSE_ENV) ECO_INUSE_SETUP_MARGIN=20 ECO_INUSE_HOLD_MARGIN=1 ECO_INUSE_START_GOALS=$(ECO_INUSE)/start_goals.toml \
+	  $(OPENROAD) eco/inuse_timing.tcl > $(ECO_INUSE_LOGS)/eco_timing.log 2>&1 \
 	  || { tail -n 30 $(ECO_INUSE_LOGS)/eco_timing.log; exit 1; }
 	@grep -E "^(ECO timing|Timing)" $(ECO_INUSE_LOGS)/eco_timing.log
 	touch $@

@@ -19,7 +19,18 @@ foreach corner {slow fast} {
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+# Setup margin: the ECO's own, or the start database's setup plus 1 ps where
+# that is larger, since the configuration's goal is the start's figure
+# (start_goals, written from sign-off's slack check on the start)
 set margin $::env(ECO_INUSE_SETUP_MARGIN)
+set file [open $::env(ECO_INUSE_START_GOALS)]
+set goals [read $file]
+close $file
+if {![regexp {figure = "setup_slack_ns"\s*\nmin = ([0-9.eE+-]+)} $goals -> start_setup]} {
+  error "no setup_slack_ns goal in $::env(ECO_INUSE_START_GOALS)"
+}
+set margin [expr {max($margin, $start_setup * 1000.0 + 1.0)}]
+puts [format "ECO timing: setup margin %.1f ps (start's setup %+.1f ps)" $margin [expr {$start_setup * 1000.0}]]
 
 # A net named as an instance takes the suffix _out: Verilog keeps one name
 # space for both, and the ECO named the compare gates' outputs after the
@@ -99,17 +110,74 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   puts [format "ECO timing pass %d: %d cells to the low threshold, setup %+.1f ps" $pass [llength $names] [func_setup]]
 }
 
+# Setup on 1.0's paths that the ECO reached: a path below the margin that
+# passes through an ECO cell, or starts at a register that drives one (the
+# ECO's loads slow it, as on u_core_regs.started, whose QN the compare
+# logic reads), gets 1.0 gates of the regular threshold on it moved to the
+# low one of the same footprint, four a pass, those on the most such paths
+# first. Registers keep their threshold, which hold repair relies on.
+set reached_swapped 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set counts [dict create]
+  set failing 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    set reached [dict exists $drivers $start]
+    set names {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      set name [get_full_name $cell]
+      if {[dict exists $touched $name]} {
+        set reached 1
+      }
+      set master [get_property $cell ref_name]
+      if {[string match *_ASAP7_75t_R $master] && ![regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} {
+        lappend names $name
+      }
+    }
+    if {!$reached} continue
+    incr failing
+    foreach name [lsort -unique $names] {
+      dict incr counts $name
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  if {[dict size $counts] == 0} {
+    break
+  }
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $counts]
+  set names {}
+  foreach {name count} [lrange $ranked 0 7] {
+    lappend names $name
+  }
+  foreach name $names {
+    set master [get_property [get_cells $name] ref_name]
+    replace_cell $name [string range $master 0 end-1]L
+    incr reached_swapped
+  }
+  puts [format "ECO timing reached pass %d: %d paths below the margin, %d gates to the low threshold (%s), setup %+.1f ps" \
+    $pass $failing [llength $names] [join $names " "] [func_setup]]
+}
+puts "ECO timing: $reached_swapped gates of 1.0 on paths that the ECO reached to the low threshold"
+
 # Hold. The ECO's new flops load the clock leaves that they hang on, so
 # those leaves clock their other flops a little later, and a path captured
 # there from another leaf loses hold (R44: u_codebook_store.load_partition[1]
 # SI, from +10.9 ps in 1.0 to +7.9 ps, on clknet_leaf_168_clk_regs with five
-# new flops). Each endpoint below the floor that the ECO reached (captured
+# new flops). Each endpoint below the floor (the start's worst hold plus
+# the margin) that the ECO reached (captured
 # on a leaf that it loaded, or on a path through one of its cells) has its
 # launching flop take the regular threshold of the same footprint, which
 # delays the launch at every corner; the swap stands only if that endpoint's
 # hold rises and setup at the slow corner in func through the flop keeps the
 # margin. No wire changes.
-set floor $::env(ECO_INUSE_HOLD_FLOOR)
+if {![regexp {figure = "hold_slack_ns"\s*\nmin = ([0-9.eE+-]+)} $goals -> start_hold]} {
+  error "no hold_slack_ns goal in $::env(ECO_INUSE_START_GOALS)"
+}
+set floor [expr {$start_hold * 1000.0 + $::env(ECO_INUSE_HOLD_MARGIN)}]
+puts [format "ECO timing: hold floor %.2f ps (start's hold %+.2f ps)" $floor [expr {$start_hold * 1000.0}]]
 set leaves [dict create]
 dict for {name one} $touched {
   set inst [$block findInst $name]

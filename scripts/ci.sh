@@ -85,7 +85,14 @@ eco_steps() {
   step eco_sources make build/eco_inuse/src/stamp LEVEL=pcdm_top
   step eco_single_block make eco-inuse-single-block LEVEL=pcdm_top
   step eco_single_block_released make eco-inuse-single-block-released LEVEL=pcdm_top
-  step signoff_eco signoff run signoff/pcdm_top_eco_inuse.toml --only lock,design,bench -j 4 --out build/ci/signoff_eco
+  # The ECO configuration includes slack goals that the build reads from
+  # the start database; CI has no start, so they come from a test report
+  # (the goals are not judged by the groups run here)
+  step eco_start_goals python3 eco/inuse_start_goals.py tests/cases/eco_start_report.json build/ci/start_goals.toml
+  step eco_start_goals_fault must_fail eco_start_goals_fault_check "START GOALS FAIL" \
+    python3 eco/inuse_start_goals.py tests/cases/eco_start_report_no_hold.json build/ci/start_goals_fault.toml
+  step signoff_eco signoff run signoff/pcdm_top_eco_inuse.toml --only lock,design,bench -j 4 --out build/ci/signoff_eco \
+    -D start_goals=build/ci/start_goals.toml
 }
 
 matcher_steps > build/ci/matcher_steps.txt 2>&1 &

@@ -1,10 +1,12 @@
 # Top level of release 1.1: the in-use ECO on the routed top of release 1.0,
 # with the same partition views and GDS
-include = ["signoff/pcdm_top.limits.toml", "signoff/pcdm_top_bumps.toml"]
+# The slack goals are made by the build from the start database (below)
+include = ["signoff/pcdm_top.limits.toml", "signoff/pcdm_top_bumps.toml", "$start_goals"]
 design = "designs/pcdm_top_eco_inuse.json"
 
 [vars]
 views = "build/pcdm_matcher/views"
+start_goals = "build/eco_inuse/start_goals.toml"
 
 # The patched RTL's synthesis is the reference for equivalence
 [files]
@@ -45,16 +47,13 @@ max = 44
 figure = "nets_rerouted"
 max = 440
 
-# Slack no worse than sign-off's on the start database: signoff/pcdm_top.toml
-# on the rebuilt 1.0 top of R42 read setup +9.85 ps at SS and hold +7.96 ps
-# at FF
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.00984
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.00795
+# Slack no worse than sign-off's on the start database: the goals
+# setup_slack_ns and hold_slack_ns are in the included start_goals, which
+# make eco-inuse-build writes (eco/inuse_start_goals.py) from the slack
+# check of signoff/pcdm_top.toml on the start that it built. The 1.0 flow
+# does not repeat exactly, and its two layouts start from different slack
+# (R42, R41's layout: setup +9.85 ps, hold +7.96 ps; R39's layout: +24.3 ps
+# and +5.4 ps), so fixed figures would judge one start by the other's.
 
 
 [[mode]]
