@@ -36,7 +36,11 @@ inverter. One register of 1.0, ``u_codebook_store.request_reg[2]``, takes
 the regular threshold in place of the low one (same footprint, no wire
 moved): five of the new flops hang on the clock leaf of the flop that its
 scan link feeds, ``load_partition[1]``, and the later capture took that
-link's hold below 1.0's worst (R44, R45). The top's netlist, SPEF, GDS, Liberty, SDC and LEF views are
+link's hold below 1.0's worst (R44, R45). Four 1.0 gates after
+``u_core_regs.started``, whose output the ECO's compare logic also loads,
+take the low threshold in place of the regular one for setup (R46); the
+number of such gates depends on the start, since the 1.0 rebuild gives
+one of two layouts. The top's netlist, SPEF, GDS, Liberty, SDC and LEF views are
 written again from the ECO's database; the LEF's pins and obstructions
 are 1.0's, since no pin moved. Timing, power and drop figures of 1.1 name
 their runs below.

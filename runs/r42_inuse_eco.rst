@@ -1,4 +1,4 @@
-R42 to R45: the in-use ECO of release 1.1
+R42 to R46: the in-use ECO of release 1.1
 =========================================
 
 Release 1.1 is release 1.0 with one functional fix, made as an ECO on the
@@ -275,4 +275,74 @@ The worst hold at FF is now the start's own path, ``ram_wdata[44]`` into a
 store SRAM, at +7.959 ps, as in 1.0; the load_partition link reads
 +16.64 ps. Setup at SS, TT and FF and hold at TT and SS are R44's figures.
 The frozen figures are R44's but one cell more resized (23).
+
+R46: slack goals from the start, and 1.0's paths that the ECO slowed
+--------------------------------------------------------------------
+
+The first release run of 1.1, from a clean clone of e596216, rebuilt the
+partition as R39's layout, not R41's (sign-off: setup +8.4 ps, hold
++7.1 ps), and the top followed R39's stage by stage (place -52.5 ps, tree
++19.9 ps, global route +20.2 ps). Its start would have been R39's top,
+setup +24.3 ps and hold +5.4 ps at FF, which the configuration's fixed
+goals, R42's +9.85 ps and +7.96 ps, judge wrongly both ways: hold could
+not meet +7.96 ps without repairing 1.0 paths that the ECO never touched,
+and setup could fall by 14 ps and still pass. That run was stopped in the
+top's ECO stage.
+
+The goals on slack now come from the start actually built. ``make
+eco-inuse-build`` runs ``signoff run signoff/pcdm_top.toml --only slack``
+on the start database and ``eco/inuse_start_goals.py`` writes
+``build/eco_inuse/start_goals.toml`` (setup and hold at least the start's
+figures, with the start's checksum), which the ECO's configuration
+includes. On R42's start::
+
+    START GOALS: setup at least 0.009848 ns, hold at least 0.007959 ns (start bad15c303a09...)
+
+The timing stage reads the same file: its setup margin is 20 ps or the
+start's setup plus 1 ps, whichever is larger, and its hold floor the
+start's hold plus 1 ps. A new pass works on 1.0's paths that the ECO
+reached. R45's setup list showed them: nine ``u_core_regs.next_bits``
+endpoints from ``u_core_regs.started``, at +11.3 to +23.7 ps where 1.0 had
+none under +26.0 ps, because the ECO's compare logic loads ``started``'s
+QN; and four ``sent[0]`` endpoints of lane 1 from
+``u_distributor.queue_ready[3]`` at +22.5 to +24.3 ps, through the ECO's
+lane cells. A path below the margin that passes through an ECO cell or
+starts at a register that drives one has the 1.0 gates of the regular
+threshold on it moved to the low one of the same footprint, four a pass,
+those on the most such paths first; registers keep their threshold. On
+R45's database (margin 20 ps)::
+
+    ECO timing: setup margin 20.0 ps (start's setup +9.8 ps)
+    ECO timing reached pass 1: 6 paths below the margin, 4 gates to the low threshold (_38089_ _38090_ _38098_ place7968), setup +10.8 ps
+    ECO timing: hold floor 8.96 ps (start's hold +7.96 ps)
+    ECO timing: 0 launching flops to the regular threshold for hold
+    Timing: setup WNS 10.8 ps, TNS 0.0 ps (slow); hold WNS 8.0 ps, TNS 0.0 ps (fast)
+
+The four gates (XNOR2x2, XOR2x2, XNOR2x2, BUFx6f) are the trunk after
+``started``; the ``next_bits`` endpoints now read +27.4 ps and more. R46
+is R45's database after this stage run, which here ran on a database that
+had already had its hold step; a clean build runs the stage once, setup
+passes first.
+
+``signoff run signoff/pcdm_top_eco_inuse.toml`` on R46 (four jobs, beside
+the release run's partition flow)::
+
+    PASS  equiv        6 of 6 items passed, 86 s
+    PASS  frozen       4 of 4 items passed, 185 s
+    PASS  slack        36 of 36 items passed, 723 s
+    PASS  bench        16 of 16 items passed, 1261 s
+    PASS  gatesim      24 of 24 items passed, 1753 s
+    PASS  mutants      2 of 2 items passed, 3662 s
+    PASS  drc          3 of 3 items passed, 4666 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pcdm_top_eco_inuse: 31 passed; not applicable: antenna, rebuilt, faults
+
+Goals: setup 0.010758 ns (at least 0.009848, the start's), hold 0.007959 ns
+(at least 0.007959, the start's: its worst path, ``ram_wdata[44]`` into a
+store SRAM, is untouched), cells added 71, removed 0, moved 0, resized 27
+(at most 44: R44's 22, ``request_reg[2]`` and the four gates), nets rerouted 332. Other figures are R45's: setup at TT and FF
++175.6 and +255.2 ps, hold at TT and SS +14.8 and +27.3 ps, clock slew at
+TT 59.65 ps, port skew 39.3 ps at SS, IR drop 1.65%, power 133.8 mW,
+mutants 100% and 90% in control (survivors 92 and 101).
 

@@ -140,6 +140,7 @@ R43    pcdm_top      28  33,245    -40.5       -0.53     +8.0      0      0    9
 R44    pcdm_top      28  33,245    -11.9       -0.07     +7.9      0      0    95,384, 82%        1.1 ECO, routed
 R44    pcdm_top      28  33,245    +10.8       0         +7.9      0      0    95,384, 82%        1.1 ECO, timing
 R45    pcdm_top      28  33,245    +10.8       0         +8.0      0      0    95,384, 82%        1.1 ECO, hold step
+R46    pcdm_top      28  33,245    +10.8       0         +8.0      0      0    95,384, 82%        1.1 ECO, goals from start
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -155,6 +156,6 @@ closure attempt), R32 and R33 (the closing run and the ECO's marker rounds), R34
 closing run of both levels), R35 to R38 (the scan head, the closing run
 as one command, and the ECO's timing round), R39 and R40 (the closing run
 that signs both levels off, and the hand-off build's fixes), R41 (the
-release run of release 1.0), R42 to R45 (1.0 rebuilt, and the in-use ECO
+release run of release 1.0), R42 to R46 (1.0 rebuilt, and the in-use ECO
 of release 1.1), and the window width. The
 sign-off runs write their figures to ``signoff.csv``.

@@ -18,10 +18,11 @@ the north-east corner. The M8 and M9 power mesh is left out of the picture.
 
 **Status: release 1.0, commit 9f6084e, is signed off at both levels.
 Release 1.1, release 1.0 with the in-use ECO on the routed top, is built
-from commit e596216, and its top configuration `pcdm_top_eco_inuse` gives
-SIGNOFF PASS on R45 (31 checks, every goal met). Its release run, one
-`make signoff` from a clean clone of e596216 and `signoff run --release`,
-is not recorded in this README yet.**
+from commit 795de91, and its top configuration `pcdm_top_eco_inuse` gives
+SIGNOFF PASS on R46 (31 checks, every goal met, the slack goals read from
+the start database). Its release run, one `make signoff` from a clean
+clone of 795de91 and `signoff run --release`, is not recorded in this
+README yet.**
 
 Release 1.0 carries one functional fault. A header or store write to a
 codebook is taken, instead of refused with PSLVERR, when its in-use check
@@ -44,12 +45,16 @@ Release 1.1 (record `runs/r42_inuse_eco.rst`):
   added, none removed or moved, every 1.0 pin, outline and placed cell
   kept; the partitions are 1.0's databases, views and GDS. Its timing
   stage (`eco/inuse_timing.tcl`) changes only thresholds: the ECO's own
-  cells for setup, and for hold one 1.0 scan flop whose capture leaf the
-  new flops loaded (`u_codebook_store.request_reg[2]`, LVT to RVT).
+  cells for setup, four 1.0 gates after `u_core_regs.started`, whose QN
+  the ECO's compare logic loads (RVT to LVT), and for hold one 1.0 scan
+  flop whose capture leaf the new flops loaded
+  (`u_codebook_store.request_reg[2]`, LVT to RVT).
 - `pcdm_top_eco_inuse` (`signoff/pcdm_top_eco_inuse.toml`, the top's locked
   limits, a `[frozen]` table on the routed 1.0 top, and goals on the frozen
-  figures and slack): **SIGNOFF PASS** on R45 (31 checks). On R44 it had
-  failed one goal, hold at FF +7.904 ps against the start's +7.959 ps,
+  figures, and slack no worse than the start's, read by the build from
+  sign-off's slack check of the 1.0 configuration on the start database,
+  since the 1.0 rebuild gives one of two layouts): **SIGNOFF PASS** on R45
+  and R46 (31 checks). On R44 it had failed one goal, hold at FF +7.904 ps against the start's +7.959 ps,
   since five new flops on one clock leaf delayed a scan link's capture;
   R45's hold step gave that link +16.6 ps, and the worst hold is the
   start's own path again, +7.959 ps. `test=single_block` is among its
@@ -127,17 +132,17 @@ the 1.5 mW taken for each SRAM. Runs are listed in `runs/runs.rst`.
 | mutants | 26 of 30, 14 of 20 in control | partition 93% and 100% in control; top 100% and 90% in control (survivors 92 and 101) | R41 sign-off |
 | hand-off SDC | within 1 ps of sign-off's slack | 0.00 ps at both levels, `func` and `shift`, slow and fast | `make handoff`, R41 |
 
-Release 1.1's top, R45 (`pcdm_top_eco_inuse` sign-off on the ECO's
-database, start database the rebuilt 1.0 top of R42; R44 before the hold
-step):
+Release 1.1's top, R46 (`pcdm_top_eco_inuse` sign-off on the ECO's
+database, start database the rebuilt 1.0 top of R42, R41's layout; R44
+before the timing stage's hold step):
 
-| figure | start (1.0, R42) | ECO (R45) | goal |
+| figure | start (1.0, R42) | ECO (R46) | goal |
 |---|---|---|---|
-| setup at SS, `func` | +9.85 ps | +10.76 ps | no worse: met |
+| setup at SS, `func` | +9.85 ps | +10.76 ps (`next_bits` from `started`: +27.4 ps, R45: +11.3 ps) | no worse: met |
 | hold at FF | +7.96 ps | +7.96 ps (R44: +7.90 ps) | no worse: met |
 | setup at TT and FF, `func` | +173.4 and +252.0 ps (R41) | +175.6 and +255.2 ps | slack >= 0 |
 | setup in `shift` at SS | +302.4 ps (R41) | +302.4 ps | slack >= 0 |
-| cells added, removed, moved, resized | -- | 71, 0, 0, 23 | at most 110, 0, 0, 44 |
+| cells added, removed, moved, resized | -- | 71, 0, 0, 27 | at most 110, 0, 0, 44 |
 | nets rerouted | -- | 332 | at most 440 |
 | static IR drop (estimate), power (estimate) | 1.65%, 133.8 mW | 1.65%, 133.8 mW | at most 2% |
 | clock slew at TT, port skew | 59.7 ps, 40.5 ps (R41) | 59.65 ps, 39.3 ps | 60 ps, 50 ps |
@@ -146,7 +151,7 @@ step):
 
 <img src="runs/pcdm_top_eco_inuse.png" alt="ECO top with the ECO's cells marked" width="700">
 
-R45's top with the 115 cells that the ECO added or rewired marked
+R46's top with the 115 cells that the ECO added or rewired marked
 (`make pictures-eco`), all in the west half of the top's strip.
 
 ## What is closed and what is open
@@ -181,10 +186,10 @@ Closed:
   stand-alone SDC per mode and corner within 0.00 ps of sign-off's slack,
   and the file list with sizes and checksums in the run record.
 - The in-use fault of release 1.0, fixed in release 1.1 by the ECO on the
-  routed top (R44, R45): the ECO configuration runs `test=single_block`, which
+  routed top (R44 to R46): the ECO configuration runs `test=single_block`, which
   sweeps the write's check over cycles -2 to 20 of the block's beat for
   one-word and two-word blocks, header and store writes, and passes; the
-  ECO's frozen figures and slack meet their goals on R45 (SIGNOFF PASS).
+  ECO's frozen figures and slack meet their goals on R46 (SIGNOFF PASS).
 - The project's own checks, each seen to fail on a damaged input: scan
   shift through every chain of both routed netlists, the four-state run on
   the RTL and both netlists, the read-to-output and block latency, the
@@ -219,9 +224,12 @@ Open (`signoff/pending` and below):
 - Release 1.0 keeps the in-use fault (design review IU-1): 1.0's sign-off
   runs leave `test=single_block` out, and the run fails on 1.0's RTL.
 - Release 1.1's release run is not recorded here yet: one `make signoff`
-  from a clean clone of e596216 with an empty build folder, then `signoff
-  run --release` on `pcdm_matcher` and `pcdm_top_eco_inuse`. R44 and R45
-  ran on R42's rebuild of 1.0, step by step rather than as one command.
+  from a clean clone of 795de91 with an empty build folder, then `signoff
+  run --release` on `pcdm_matcher` and `pcdm_top_eco_inuse`. R44 to R46
+  ran on R42's rebuild of 1.0 (R41's layout), step by step rather than as
+  one command. A first release run from e596216 rebuilt R39's layout, on
+  which that commit's fixed slack goals were wrong (R46 in the run
+  record), and was stopped; the ECO has not yet run on R39's layout.
 - The in-use fix's margins: the lane's sent term now overlaps the
   partition's `st_cb_tags` by three cycles where 1.0's overlapped by four,
   so a register added later on either path would open a gap (design
