@@ -543,11 +543,19 @@ foreach flop $flops {
 }
 
 # Scan: each new flop goes into a chain ahead of the nearest scan flop on
-# the same root, which then shifts from it
+# its own clock leaf, which then shifts from it; only where that leaf has
+# none free, ahead of the nearest on the same root. A link between two
+# leaves takes their skew into its hold: on R39's layout (R47) the nearest
+# flop on the root, 1.5 um away, was clocked from another leaf 52 ps later
+# at the fast corner, and the link read +3.5 ps of hold against the
+# start's worst +5.4 ps.
 set taken [dict create]
 foreach flop $flops {
+  set leaf [[$flop findITerm CLK] getNet]
   set best ""
   set best_distance 1e9
+  set near ""
+  set near_distance 1e9
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $flops $inst] >= 0
         || [dict exists $taken [$inst getName]]} {
@@ -559,10 +567,20 @@ foreach flop $flops {
       continue
     }
     set d [distance $flop $inst]
-    if {$d < $best_distance} {
+    if {$clock eq $leaf && $d < $best_distance} {
       set best $inst
       set best_distance $d
     }
+    if {$d < $near_distance} {
+      set near $inst
+      set near_distance $d
+    }
+  }
+  set where "on its leaf"
+  if {$best eq ""} {
+    set best $near
+    set best_distance $near_distance
+    set where "on another leaf, none free on its own"
   }
   if {$best eq ""} {
     error "no scan flop for [$flop getName]"
@@ -571,7 +589,7 @@ foreach flop $flops {
   attach $flop SE [[$best findITerm SE] getNet]
   attach $flop SI [[$best findITerm SI] getNet]
   attach $best SI [output_net $flop]
-  puts [format "ECO: %s shifts into %s, %.1f um away" [$flop getName] [$best getName] $best_distance]
+  puts [format "ECO: %s shifts into %s, %.1f um away, %s" [$flop getName] [$best getName] $best_distance $where]
 }
 
 # Nets whose pins changed lose their wires and are routed again

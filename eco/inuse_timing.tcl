@@ -113,10 +113,12 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 # Setup on 1.0's paths that the ECO reached: a path below the margin that
 # passes through an ECO cell, or starts at a register that drives one (the
 # ECO's loads slow it, as on u_core_regs.started, whose QN the compare
-# logic reads), gets 1.0 gates of the regular threshold on it moved to the
-# low one of the same footprint, four a pass, those on the most such paths
-# first. Registers keep their threshold, which hold repair relies on.
+# logic reads), or has less slack than any path of the start, gets 1.0
+# gates of the regular threshold on it moved to the low one of the same
+# footprint, four a pass, those on the most such paths first. Registers
+# keep their threshold, which hold repair relies on.
 set reached_swapped 0
+set reached_ends [dict create]
 for {set pass 1} {$pass <= 8} {incr pass} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set counts [dict create]
@@ -125,6 +127,16 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       -slack_max $margin] {
     set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
     set reached [dict exists $drivers $start]
+    # Below the start's worst setup, the ECO changed the path, since every
+    # path of the start had at least that: the router's repair took 1.0
+    # wires beside the ECO's up and laid them again (R47:
+    # u_codebook_store.cb_data[42] into u_matcher3, whose first net gained
+    # 2.6 fF, +34.9 to +23.4 ps, with no ECO cell on it)
+    # An endpoint once found so stays reached, up to the margin
+    set end [get_full_name [get_property $path endpoint]]
+    if {[get_property $path slack] < $start_setup * 1000.0 || [dict exists $reached_ends $end]} {
+      set reached 1
+    }
     set names {}
     foreach point [get_property $path points] {
       set cell [get_cells -of_objects [get_property $point pin]]
@@ -138,6 +150,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       }
     }
     if {!$reached} continue
+    dict set reached_ends $end 1
     incr failing
     foreach name [lsort -unique $names] {
       dict incr counts $name
@@ -167,8 +180,8 @@ puts "ECO timing: $reached_swapped gates of 1.0 on paths that the ECO reached to
 # there from another leaf loses hold (R44: u_codebook_store.load_partition[1]
 # SI, from +10.9 ps in 1.0 to +7.9 ps, on clknet_leaf_168_clk_regs with five
 # new flops). Each endpoint below the floor (the start's worst hold plus
-# the margin) that the ECO reached (captured
-# on a leaf that it loaded, or on a path through one of its cells) has its
+# the margin) that the ECO reached (captured on a leaf that it loaded, on
+# a path through one of its cells, or below the start's worst hold) has its
 # launching flop take the regular threshold of the same footprint, which
 # delays the launch at every corner; the swap stands only if that endpoint's
 # hold rises and setup at the slow corner in func through the flop keeps the
@@ -218,6 +231,10 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       -slack_max $floor] {
     set end [get_property $path endpoint]
     set reached [dict exists $leaves [clock_net [get_cells -of_objects $end]]]
+    # Below the start's worst hold, the ECO changed the path (as for setup)
+    if {[get_property $path slack] < $start_hold * 1000.0} {
+      set reached 1
+    }
     foreach point [get_property $path points] {
       if {[dict exists $touched [get_full_name [get_cells -of_objects [get_property $point pin]]]]} {
         set reached 1
