@@ -30,8 +30,8 @@ The partitions are 1.0's, with the same databases, views and GDS. At the
 top the ECO adds cells and rewires nets, and keeps the outline, every pin
 and every placed cell of 1.0. It adds 12 registers in the core registers
 (``u_core_regs.launched_codebook*``), each on the clock leaf nearest to it
-and in the scan chain next to it, so the chains of 1.0 grow by 12 flops in
-all. Each added register is a scan flop of the kit and carries its own
+and in a scan chain ahead of the nearest free scan flop on that leaf, so
+the chains of 1.0 grow by 12 flops in all. Each added register is a scan flop of the kit and carries its own
 inverter. One register of 1.0, ``u_codebook_store.request_reg[2]``, takes
 the regular threshold in place of the low one (same footprint, no wire
 moved): five of the new flops hang on the clock leaf of the flop that its
@@ -40,7 +40,10 @@ link's hold below 1.0's worst (R44, R45). Four 1.0 gates after
 ``u_core_regs.started``, whose output the ECO's compare logic also loads,
 take the low threshold in place of the regular one for setup (R46); the
 number of such gates depends on the start, since the 1.0 rebuild gives
-one of two layouts. The top's netlist, SPEF, GDS, Liberty, SDC and LEF views are
+one of two layouts. On R39's layout (R47, R48) the router's repair beside
+the ECO laid a 1.0 wire of the codebook bus into ``u_matcher3`` again, and
+four 1.0 buffers and inverters on that path take the low threshold
+instead. The top's netlist, SPEF, GDS, Liberty, SDC and LEF views are
 written again from the ECO's database; the LEF's pins and obstructions
 are 1.0's, since no pin moved. Timing, power and drop figures of 1.1 name
 their runs below.
