@@ -40,13 +40,20 @@ link's hold below 1.0's worst (R44, R45). Four 1.0 gates after
 ``u_core_regs.started``, whose output the ECO's compare logic also loads,
 take the low threshold in place of the regular one for setup (R46); the
 number of such gates depends on the start, since the 1.0 rebuild gives
-one of two layouts. On R39's layout (R47, R48) the router's repair beside
+one of two layouts. On R39's layout (R47, R48, R50) the router's repair beside
 the ECO laid a 1.0 wire of the codebook bus into ``u_matcher3`` again, and
 four 1.0 buffers and inverters on that path take the low threshold
 instead. The top's netlist, SPEF, GDS, Liberty, SDC and LEF views are
 written again from the ECO's database; the LEF's pins and obstructions
-are 1.0's, since no pin moved. Timing, power and drop figures of 1.1 name
-their runs below.
+are 1.0's, since no pin moved.
+
+The tables below give 1.0's figures from R41, on R41's layout. Release
+1.1's release run R50 rebuilt 1.0 with R39's layout at both levels, and
+its ECO printed the lines of R48, whose ``pcdm_top_eco_inuse`` sign-off on
+that layout read setup +24.58 ps at SS and hold +5.38 ps at FF, clock
+slew 40.8 ps at TT, port skew 28.5 ps, static drop 1.65% on VSS and power
+133.8 mW. R50's own sign-off of the ECO's top did not end (run record);
+its hand-off timing reads the same setup and hold.
 
 The ECO is an all-layer change. The 1.0 layout has no spare cells, so the
 new cells take the fill's sites and base layers change. A metal-only fix

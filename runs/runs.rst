@@ -141,6 +141,15 @@ R44    pcdm_top      28  33,245    -11.9       -0.07     +7.9      0      0    9
 R44    pcdm_top      28  33,245    +10.8       0         +7.9      0      0    95,384, 82%        1.1 ECO, timing
 R45    pcdm_top      28  33,245    +10.8       0         +8.0      0      0    95,384, 82%        1.1 ECO, hold step
 R46    pcdm_top      28  33,245    +10.8       0         +8.0      0      0    95,384, 82%        1.1 ECO, goals from start
+R47    pcdm_matcher  28  63,934    +8.4        0         +7.1      0      0    10,763, 49%        7453d78, ECO
+R47    pcdm_top      28  33,135    +24.3       0         +5.4      0      0    95,396, 82%        7453d78, ECO
+R47    pcdm_top      28  33,245    +23.4       0         +3.5      0      0    95,407, 82%        1.1 ECO, routed
+R48    pcdm_top      28  33,245    +23.2       0         +5.4      0      0    95,407, 82%        1.1 ECO, routed
+R48    pcdm_top      28  33,245    +24.6       0         +5.4      0      0    95,407, 82%        1.1 ECO, timing
+R50    pcdm_matcher  28  63,934    +8.4        0         +7.1      0      0    10,763, 49%        2240fd8, ECO
+R50    pcdm_top      28  33,135    +24.3       0         +5.4      0      0    95,396, 82%        2240fd8, ECO
+R50    pcdm_top      28  33,245    +23.2       0         +5.4      0      0    95,407, 82%        1.1 ECO, routed
+R50    pcdm_top      28  33,245    +24.6       0         +5.4      0      0    95,407, 82%        1.1 ECO, timing
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -157,5 +166,6 @@ closing run of both levels), R35 to R38 (the scan head, the closing run
 as one command, and the ECO's timing round), R39 and R40 (the closing run
 that signs both levels off, and the hand-off build's fixes), R41 (the
 release run of release 1.0), R42 to R46 (1.0 rebuilt, and the in-use ECO
-of release 1.1), and the window width. The
+of release 1.1), R47 to R50 (the release runs of release 1.1, the ECO on
+R39's layout), and the window width. The
 sign-off runs write their figures to ``signoff.csv``.

@@ -17,12 +17,16 @@ codebook store's two SRAMs in its west third, and the 25 x 25 um keep-out in
 the north-east corner. The M8 and M9 power mesh is left out of the picture.
 
 **Status: release 1.0, commit 9f6084e, is signed off at both levels.
-Release 1.1, release 1.0 with the in-use ECO on the routed top, is built
-from commit 795de91, and its top configuration `pcdm_top_eco_inuse` gives
-SIGNOFF PASS on R46 (31 checks, every goal met, the slack goals read from
-the start database). Its release run, one `make signoff` from a clean
-clone of 795de91 and `signoff run --release`, is not recorded in this
-README yet.**
+Release 1.1, release 1.0 with the in-use ECO on the routed top, is commit
+2240fd8 (its design and flow are those of cac08fd). Its release run R50,
+one `make signoff` from a clean clone, rebuilt 1.0 (R39's layout), made
+the ECO, and passed the partition's sign-off (with `--release` too), every
+own check and the hand-off build. The ECO top's own sign-off did not end
+in R50: the `--record` run was killed for memory and the `--release` run
+had passed 26 checks and was still in drc at the hand-in. The ECO
+configuration's last SIGNOFF PASS is R48's, on the same layout with the
+same ECO (record `runs/r47_release_run.rst`). Release 1.1 is therefore not
+yet signed off by its release run.**
 
 Release 1.0 carries one functional fault. A header or store write to a
 codebook is taken, instead of refused with PSLVERR, when its in-use check
@@ -32,7 +36,8 @@ into a partition, which then maps that block with the new header
 it, `test=single_block`, out, so 1.0's top SIGNOFF PASS says nothing about
 this fault. Release 1.1 fixes it.
 
-Release 1.1 (record `runs/r42_inuse_eco.rst`):
+Release 1.1 (records `runs/r42_inuse_eco.rst` and
+`runs/r47_release_run.rst`):
 
 - The fix is a patch of two top-level modules (`eco/inuse_rtl.patch`): the
   core registers keep the codebooks of the blocks started in the last three
@@ -41,36 +46,41 @@ Release 1.1 (record `runs/r42_inuse_eco.rst`):
   the bench (`eco/inuse_tb.patch`). 1.0's RTL, bench, constraints, flow
   scripts and sign-off configurations are unchanged, and `make` still
   builds 1.0's databases.
-- `eco/inuse.tcl` makes the fix on the routed 1.0 top, by name: 71 cells
-  added, none removed or moved, every 1.0 pin, outline and placed cell
-  kept; the partitions are 1.0's databases, views and GDS. Its timing
-  stage (`eco/inuse_timing.tcl`) changes only thresholds: the ECO's own
-  cells for setup, four 1.0 gates after `u_core_regs.started`, whose QN
-  the ECO's compare logic loads (RVT to LVT), and for hold one 1.0 scan
-  flop whose capture leaf the new flops loaded
-  (`u_codebook_store.request_reg[2]`, LVT to RVT).
+- `eco/inuse.tcl` makes the fix on the routed 1.0 top, by name, on either
+  of the two layouts that the 1.0 rebuild gives: 72 cells added on R39's
+  layout (R50), 71 on R41's (R46), none removed or moved, every 1.0 pin,
+  outline and placed cell kept; the partitions are 1.0's databases, views
+  and GDS. Each of the 12 new flops is hung on its nearest clock leaf and
+  shifts into the nearest free scan flop on that leaf. Its timing stage
+  (`eco/inuse_timing.tcl`) changes only thresholds, against slack goals
+  read from the start database: on R39's layout four 1.0 buffers and
+  inverters on the codebook bus into `u_matcher3`, whose wire the router
+  laid again beside the ECO (RVT to LVT); on R41's layout four 1.0 gates
+  after `u_core_regs.started`, whose QN the ECO's compare logic loads, and
+  for hold one 1.0 scan flop (`u_codebook_store.request_reg[2]`, LVT to
+  RVT).
 - `pcdm_top_eco_inuse` (`signoff/pcdm_top_eco_inuse.toml`, the top's locked
-  limits, a `[frozen]` table on the routed 1.0 top, and goals on the frozen
+  limits, a `[frozen]` table on the routed 1.0 top, goals on the frozen
   figures, and slack no worse than the start's, read by the build from
-  sign-off's slack check of the 1.0 configuration on the start database,
-  since the 1.0 rebuild gives one of two layouts): **SIGNOFF PASS** on R45
-  and R46 (31 checks). On R44 it had failed one goal, hold at FF +7.904 ps against the start's +7.959 ps,
-  since five new flops on one clock leaf delayed a scan link's capture;
-  R45's hold step gave that link +16.6 ps, and the worst hold is the
-  start's own path again, +7.959 ps. `test=single_block` is among its
-  twelve bench runs and passes on the patched RTL and the ECO's netlist.
-  The same run fails on the 1.0 RTL (3 of 46 header and 3 of 46 store
-  writes taken).
-- The 1.0 configuration `signoff/pcdm_top.toml`, run on the rebuilt 1.0 top
-  of R42 with 1.0's bench runs: SIGNOFF PASS (30 checks); the partition
-  of R42: SIGNOFF PASS (28 checks).
-- Own checks on the ECO's top, R44 (R45 changes one flop's threshold and
-  no wire; the own checks have not run on R45 itself): all pass (scan shift through 9 chains
+  sign-off's slack check of the 1.0 configuration on the start database):
+  **SIGNOFF PASS** on R45, R46 (R41's layout) and R48 (R39's layout,
+  31 checks); on R50, the release run, its `--release` run passed 26
+  checks (drc, mutants and the record check had not ended at the
+  hand-in). `test=single_block` is among its twelve bench runs and passes on
+  the patched RTL and the ECO's netlist. The same run fails on the 1.0 RTL
+  (3 of 46 header and 3 of 46 store writes taken).
+- The partition of R50: **SIGNOFF PASS** (28 checks), and with
+  `--release` **SIGNOFF PASS** (29 checks); its views are R39's hand-off
+  views, checksum for checksum.
+- Own checks on the ECO's top, R50: all pass (scan shift through 9 chains
   and 44,462 flops, four-state on the patched RTL and the ECO's netlist,
-  read-to-output 5 to 6 cycles, block latency 76 and 77 cycles, cell mix,
-  routed floorplan, flat timing `func` SS setup +6.5 ps and FF hold +6.8 ps,
-  `shift` +599.7 ps and +7.9 ps), and the hand-off build (`HANDOFF PASS`,
-  SDC check 0.00 ps, 157 files).
+  read-to-output 5 to 6 cycles, block latency 76 and 77 cycles, queue
+  reserve, cell mix, routed floorplan, flat timing `func` SS setup +8.4 ps
+  and FF hold +5.4 ps, `shift` +602.1 ps and +5.4 ps, `test=single_block`
+  0 of 46 header and 0 of 46 store writes taken), and the hand-off build
+  (`HANDOFF PASS`, SDC check 0.00 ps, 157 files).
+- The 1.0 configuration `signoff/pcdm_top.toml` on the rebuilt 1.0 top of
+  R42 with 1.0's bench runs: SIGNOFF PASS (30 checks).
 
 Release 1.0 (record `runs/r41_release_run.rst`): the release run R41 is
 one `make signoff` from a clean clone of 9f6084e with an empty build
@@ -132,26 +142,29 @@ the 1.5 mW taken for each SRAM. Runs are listed in `runs/runs.rst`.
 | mutants | 26 of 30, 14 of 20 in control | partition 93% and 100% in control; top 100% and 90% in control (survivors 92 and 101) | R41 sign-off |
 | hand-off SDC | within 1 ps of sign-off's slack | 0.00 ps at both levels, `func` and `shift`, slow and fast | `make handoff`, R41 |
 
-Release 1.1's top, R46 (`pcdm_top_eco_inuse` sign-off on the ECO's
-database, start database the rebuilt 1.0 top of R42, R41's layout; R44
-before the timing stage's hold step):
+Release 1.1's top (`pcdm_top_eco_inuse` sign-off on the ECO's database)
+on both 1.0 layouts: R48 on R39's layout, whose start is R47's 1.0 top,
+the layout that R50, the release run, rebuilt with the same ECO lines; and
+R46 on R41's layout, whose start is R42's rebuilt 1.0 top. Start figures
+that its own sign-off did not read name the run of the same layout that
+did.
 
-| figure | start (1.0, R42) | ECO (R46) | goal |
-|---|---|---|---|
-| setup at SS, `func` | +9.85 ps | +10.76 ps (`next_bits` from `started`: +27.4 ps, R45: +11.3 ps) | no worse: met |
-| hold at FF | +7.96 ps | +7.96 ps (R44: +7.90 ps) | no worse: met |
-| setup at TT and FF, `func` | +173.4 and +252.0 ps (R41) | +175.6 and +255.2 ps | slack >= 0 |
-| setup in `shift` at SS | +302.4 ps (R41) | +302.4 ps | slack >= 0 |
-| cells added, removed, moved, resized | -- | 71, 0, 0, 27 | at most 110, 0, 0, 44 |
-| nets rerouted | -- | 332 | at most 440 |
-| static IR drop (estimate), power (estimate) | 1.65%, 133.8 mW | 1.65%, 133.8 mW | at most 2% |
-| clock slew at TT, port skew | 59.7 ps, 40.5 ps (R41) | 59.65 ps, 39.3 ps | 60 ps, 50 ps |
-| DRC | 0 beyond the stock classes | 0 beyond the stock classes (244 windows) | -- |
-| mutants | 100%, 90% in control | 100%, 90% in control (survivors 92 and 101) | 26 of 30, 14 of 20 |
+| figure | start, R39's layout (R47) | ECO, R48 | start, R41's layout (R42) | ECO, R46 | goal |
+|---|---|---|---|---|---|
+| setup at SS, `func` | +24.29 ps | +24.58 ps (R50 hand-off timing: +24.58 ps) | +9.85 ps | +10.76 ps | no worse: met |
+| hold at FF | +5.38 ps | +5.38 ps (R50 hand-off timing: +5.38 ps) | +7.96 ps | +7.96 ps | no worse: met |
+| setup at TT and FF, `func` | +189.7 and +253.0 ps (R39) | +190 and +252 ps | +173.4 and +252.0 ps (R41) | +175.6 and +255.2 ps | slack >= 0 |
+| setup in `shift` at SS | +317.8 ps (R39) | +317.8 ps | +302.4 ps (R41) | +302.4 ps | slack >= 0 |
+| cells added, removed, moved, resized | -- | 72, 0, 0, 4 | -- | 71, 0, 0, 27 | at most 110, 0, 0, 44 |
+| nets rerouted | -- | 249 | -- | 332 | at most 440 |
+| static IR drop (estimate), power (estimate) | 1.65%, 133.8 mW (R39) | 1.65%, 133.8 mW | 1.65%, 133.8 mW | 1.65%, 133.8 mW | at most 2% |
+| clock slew at TT, port skew | 40.8 ps, 28.9 ps (R39) | 40.8 ps, 28.5 ps | 59.7 ps, 40.5 ps (R41) | 59.65 ps, 39.3 ps | 60 ps, 50 ps |
+| DRC | 0 beyond the stock classes | 0 beyond the stock classes (147,811 stock markers) | 0 beyond the stock classes | 0 beyond the stock classes (244 windows) | -- |
+| mutants | 100%, 90% in control | 100%, 90% in control | 100%, 90% in control | 100%, 90% in control (survivors 92 and 101) | 26 of 30, 14 of 20 |
 
 <img src="runs/pcdm_top_eco_inuse.png" alt="ECO top with the ECO's cells marked" width="700">
 
-R46's top with the 115 cells that the ECO added or rewired marked
+R50's top with the 116 cells that the ECO added or rewired marked
 (`make pictures-eco`), all in the west half of the top's strip.
 
 ## What is closed and what is open
@@ -186,10 +199,14 @@ Closed:
   stand-alone SDC per mode and corner within 0.00 ps of sign-off's slack,
   and the file list with sizes and checksums in the run record.
 - The in-use fault of release 1.0, fixed in release 1.1 by the ECO on the
-  routed top (R44 to R46): the ECO configuration runs `test=single_block`, which
-  sweeps the write's check over cycles -2 to 20 of the block's beat for
-  one-word and two-word blocks, header and store writes, and passes; the
-  ECO's frozen figures and slack meet their goals on R46 (SIGNOFF PASS).
+  routed top, on both 1.0 layouts (R44 to R46 on R41's, R48 and R50 on
+  R39's): the ECO configuration runs `test=single_block`, which sweeps the
+  write's check over cycles -2 to 20 of the block's beat for one-word and
+  two-word blocks, header and store writes, and passes; the ECO's frozen
+  figures and slack meet their goals (SIGNOFF PASS).
+- Release 1.1 at commit 2240fd8, release run R50 from a clean clone: the
+  partition SIGNOFF PASS (28 checks, and 29 with `--release`), every own
+  check and the hand-off build on the ECO's top.
 - The project's own checks, each seen to fail on a damaged input: scan
   shift through every chain of both routed netlists, the four-state run on
   the RTL and both netlists, the read-to-output and block latency, the
@@ -223,13 +240,15 @@ Open (`signoff/pending` and below):
   pass sign-off.
 - Release 1.0 keeps the in-use fault (design review IU-1): 1.0's sign-off
   runs leave `test=single_block` out, and the run fails on 1.0's RTL.
-- Release 1.1's release run is not recorded here yet: one `make signoff`
-  from a clean clone of 795de91 with an empty build folder, then `signoff
-  run --release` on `pcdm_matcher` and `pcdm_top_eco_inuse`. R44 to R46
-  ran on R42's rebuild of 1.0 (R41's layout), step by step rather than as
-  one command. A first release run from e596216 rebuilt R39's layout, on
-  which that commit's fixed slack goals were wrong (R46 in the run
-  record), and was stopped; the ECO has not yet run on R39's layout.
+- Release 1.1's release run R50 as one command: in `make signoff` the ECO
+  top's `signoff run --record` was stopped by the out-of-memory killer
+  at 16:11, since the `--release` run of the same configuration had been
+  started beside it (about 10 GB each) while the top's scan shift check
+  ran. The `--release` run had passed 26 checks and was in drc (114 of 244
+  windows) at the hand-in, so R50 gives no SIGNOFF line for the ECO
+  configuration. To do: `signoff run signoff/pcdm_top_eco_inuse.toml
+  --record`, then `--release`, on R50's build or a new one, with nothing
+  large beside them.
 - The in-use fix's margins: the lane's sent term now overlaps the
   partition's `st_cb_tags` by three cycles where 1.0's overlapped by four,
   so a register added later on either path would open a gap (design
