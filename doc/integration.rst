@@ -451,7 +451,8 @@ APB alone   The APB registers return to their reset values and ``apb_pready``
             is low. The core keeps running. After release the APB side first
             sends ``CTRL.EN = 0``, so the core finishes the blocks it has
             taken and stops. It keeps its copies of ``RATE`` and the headers
-            until they are written again.
+            until they are written again, and a pending arming, which
+            applies at its block once ``CTRL.EN`` is set again.
 both        The two effects together. The codebook store keeps its contents
             through either reset.
 ==========  ==================================================================
@@ -496,8 +497,9 @@ block then starts at amplitude 0 of a new beat.
 
 While ``CTRL.EN`` is set, blocks leave in runs of 16, so up to 4,244
 amplitudes can wait inside the block while the framer is slower than a run
-or stopped. They leave when the input brings the rest of the run or when
-``CTRL.EN`` is cleared.
+or stopped. They leave when the input brings the rest of the run, or in the
+stop that clearing ``CTRL.EN`` starts, once the framer has brought the rest
+of any block that it started.
 
 Open limitations
 ----------------

@@ -48,17 +48,17 @@ A codebook with NENT = 0 is the uniform mapping. Other bits read as zero.
 
 Entry (one 64-bit word of the store):
 
-=========  ======  ==========================================================
-bits       field   meaning
-=========  ======  ==========================================================
-3:0        LEN     prefix length l, 1 to 9 bits
-12:4       PREFIX  prefix bit b (b = 0 is the earliest) in bit 4 + b; bits at
-                   b >= LEN are ignored
-19:16      CNT     number of output amplitudes n, 1 to 12
-47:24      AMPS    output amplitude a (a = 0 first) in bits 25 + 2a : 24 + 2a;
-                   amplitudes at a >= CNT are ignored
-63:48      --      ignored, read back as written
-=========  ======  ==========================================================
+===================  ======  ==========================================================
+bits                 field   meaning
+===================  ======  ==========================================================
+3:0                  LEN     prefix length l, 1 to 9 bits
+12:4                 PREFIX  prefix bit b (b = 0 is the earliest) in bit 4 + b; bits at
+                             b >= LEN are ignored
+19:16                CNT     number of output amplitudes n, 1 to 12
+47:24                AMPS    output amplitude a (a = 0 first) in bits 25 + 2a : 24 + 2a;
+                             amplitudes at a >= CNT are ignored
+15:13, 23:20, 63:48  --      ignored, read back as written
+===================  ======  ==========================================================
 
 Mapping of one block
 --------------------
@@ -147,7 +147,8 @@ residue (reset or stop), and a run leaves only when all of its blocks are
 finished. Until then the first block of the run sends its first 256
 amplitudes and the rest is held, so up to 4,244 amplitudes can wait inside
 the block while the input is slow or stopped. They leave when the input
-brings the rest of the run, or when CTRL.EN is cleared.
+brings the rest of the run, or in the stop that clearing CTRL.EN starts, once
+the framer has brought the rest of any block that it started.
 
 A stop lasts from CTRL.EN falling until every block taken before the fall
 has been sent. Once the distributor is idle and every block that it started
@@ -186,7 +187,9 @@ offset   name         type  core   meaning
 The column "core" says which accesses need the core domain. Such an access
 completes with PSLVERR at once while ``CORE.IN_RESET`` is set, and waits while
 ``CORE.READY`` is clear. Every other offset reads as zero and completes with
-PSLVERR. Reads of CB_CMD return zero.
+PSLVERR. Reads of CB_CMD return zero without PSLVERR. Writes to RO registers
+are ignored and complete without PSLVERR. Bits outside the named fields are
+ignored on write and read as zero.
 
 STATUS holds the bits below. Writes to other bits are ignored.
 
@@ -196,7 +199,8 @@ bit    name       meaning
 0      ARMED      an arming is pending
 1      LATE       an arming came after its block had started; sticky, cleared
                   by writing 1
-2      IDLE       no block anywhere in the core
+2      IDLE       no started block anywhere in the core; bits held for the
+                  next block do not count
 3      CANCELLED  a core reset dropped a pending arming; sticky, cleared by
                   writing 1
 =====  =========  ============================================================
@@ -206,9 +210,10 @@ into ``pclk``. The core holds it set after its reset until the ``pclk`` side
 has seen it, so a reset of any legal length is seen here, and IN_RESET can
 stay set for a few ``pclk`` cycles after the core reset ends. READY is set
 once the core has taken the configuration copy that follows a reset, and it
-is clear while IN_RESET is set. After an APB reset CORE reads 0 until the
-fourth ``pclk`` edge after ``presetn`` rises, because the core's levels cross
-through a synchronizer that the APB reset clears.
+is clear while IN_RESET is set. After an APB reset CORE reads 0 in an access
+that completes at or before the fourth ``pclk`` edge after ``presetn`` rises,
+because the core's levels cross through a synchronizer that the APB reset
+clears.
 
 Register behaviour
 ------------------
@@ -233,16 +238,17 @@ Register behaviour
   second arming replaces a pending one only if it is in time itself.
 - A write to HDR[c] completes with PSLVERR and changes nothing when c is in
   use, BITS is 0, BITS is above 300 (K2 = 0) or 600 (K2 = 1), or NENT is above
-  16. Codebook c is in use when it is RATE.SEL, is the codebook of a pending
-  arming, is held in any partition's codebook registers, or is the codebook of
-  a block in a staging FIFO or input queue. A partition keeps the last
-  codebook it loaded until a block with another codebook reaches it, so after
-  a rate change the old codebook stays in use until every partition has
-  moved on.
+  16. Codebook c is in use when it is RATE.SEL or the selection that a
+  pending arming will replace, is the codebook of a pending arming, is held
+  in any partition's codebook registers, or is the codebook of a block in a
+  staging FIFO or input queue. A partition keeps the last codebook it loaded
+  until a block with another codebook reaches it, so after a rate change the
+  old codebook stays in use until every partition has moved on.
 - CB_CMD.WRITE writes {CB_DATA1, CB_DATA0} to the store at CB_ADDR. It
   completes with PSLVERR and changes nothing when the codebook is in use, LEN
   is outside 1 to 9 or CNT is outside 1 to 12. CB_CMD.READ loads CB_DATA1 and
-  CB_DATA0 from the store. Both bits set is an error. The store keeps its
+  CB_DATA0 from the store. Both bits set is an error. With neither bit set
+  the write does nothing and completes without PSLVERR. The store keeps its
   contents through both resets; it has no reset value.
 - The codebook loader has priority over APB on the store. An APB store access
   that meets a load waits, so its completion is later but its outcome is the
@@ -280,15 +286,17 @@ the next block is block 0. A core reset at block 1500 restarts with codebook
 7 from block 0. Software that must change the rate after a reset arms it
 again with a block number of the new count.
 
-An APB reset returns every APB register to its reset value: CTRL, RATE,
+An APB reset returns every APB register to its reset value: CTRL,
 ARM_BLOCK, ARM, CB_ADDR and the CB_DATA words to zero, and each HDR[c] to
 BITS = 300, K2 = 0, NENT = 0 (uniform 16-QAM). ``apb_pready`` is low during
 the reset. When it ends, the APB side sends CTRL.EN = 0 to the core before it
 serves any core access, so the core finishes the blocks it has taken and stops.
-The core keeps its copies of RATE and the headers; later writes replace them.
-The first copy after a later core reset brings the APB reset values into the
-core: the headers, and RATE = 0 unless RATE has been read or written, or ARM
-written, since the APB reset. It also clears STATUS.CANCELLED.
+The core keeps its copies of RATE and the headers, which later writes
+replace, and a pending arming, which stays in STATUS.ARMED and applies at its
+block once CTRL.EN is set again. The first copy after a later core reset
+brings the APB reset values into the core: the headers, and RATE = 0 unless
+a RATE read or write, or an ARM write, has completed without PSLVERR since
+the APB reset. Under the same condition it also clears STATUS.CANCELLED.
 
 pcdm_matcher ports
 ------------------
@@ -434,6 +442,12 @@ Rate changes
        clears.
      - ``test=rates`` (the block's first beat is let in 0 to 23 cycles after
        the arming is sent, which was late in 16 rounds and in time in 8)
+   * - ARM for a later block that reaches the core as the pending arming's
+       block starts
+     - The order is free. Either the pending arming applies at its block and
+       the new one is pending after it, or the new one replaces it.
+     - none (the armings of ``test=rates`` that meet a block start are all
+       for that block)
    * - RATE read while an arming is pending for the next block
      - Returns the armed codebook, while STATUS.ARMED is still set. With the
        arming for a later block it returns the codebook of the next block.
@@ -528,8 +542,10 @@ Resets and register accesses
        stop is over.
      - ``test=apb_reset``
    * - APB reset during a waiting core access
-     - The access is dropped with the master. A store write may or may not
-       have reached the store, and the next accesses are served as usual.
+     - The access is dropped with the master. A write that had reached the
+       core may or may not have taken effect there (the store, RATE, an
+       arming or a header's core copy), and the next accesses are served as
+       usual.
      - ``test=apb_reset``
 
 Streams

@@ -144,8 +144,8 @@ that its next block would have used, an armed change that has taken effect
 included. A pending arming is dropped by the reset and sets
 ``STATUS.CANCELLED``, which has no reset either for the same reason. Both
 get their power-on value from the first copy after an APB reset, which sets
-``RATE`` to 0 and clears ``CANCELLED`` unless software has read or written
-``RATE``, or written ``ARM``, since that reset.
+``RATE`` to 0 and clears ``CANCELLED`` unless a ``RATE`` read or write, or an
+``ARM`` write, has completed without ``apb_pslverr`` since that reset.
 
 Output interleaver
 ~~~~~~~~~~~~~~~~~~
@@ -181,9 +181,10 @@ arrive further apart, or the input stops, the blocks that do not yet make
 a run wait unread in the partitions' output buffers, and no amplitude that
 has been read waits in the residue. The last pair of the run's first block
 and up to 14 blocks after it (4,244 amplitudes) can be held this way. They
-leave when the input brings the rest of the run or when ``CTRL.EN`` is
-cleared, so a block's own latency has no bound while the input is slower
-than a run.
+leave when the input brings the rest of the run, or in the stop that
+clearing ``CTRL.EN`` starts, once the framer has brought the rest of any
+block that it started. A block's own latency therefore has no bound while
+the input is slower than a run.
 
 A stop lasts from ``CTRL.EN`` falling until every block taken before it has
 left, and the distributor starts no block in between, even if EN returns.
@@ -564,18 +565,19 @@ bits.
 
 The table holds for the first block only. Every later block also waits for
 its run (see Output interleaver), and at full input rate for the blocks
-queued ahead of it in its partition. Counting blocks from the core reset or
-the stop, block 16j + m (m = 1 to 16) leaves behind the last pair of block
-16j, in the run that starts once blocks 16j to 16j + 15 are finished. The
-last of them to finish is block 16j + 15, in partition 3. The run's first
-beat holds the last pair of block 16j and the first amplitudes of block
-16j + 1. The FEC encoder takes it 30 cycles after the last window of block
-16j + 15, which is the 29 cycles of the table's last five rows and one more
-for the interleaver's run permission, a flop on the block counts of all four
-partitions. The run then sends a beat every cycle. The first amplitude of
-block 16j + m is amplitude 300m of the 16 blocks from block 16j on, so it
-leaves floor(300m/64) - 4 cycles after the run's first beat. Block 16j + 16
-follows without a gap, because its partition finished it earlier.
+queued ahead of it in its partition. Counting blocks from the core reset,
+or from a stop that followed a multiple of four blocks, block 16j + m
+(m = 1 to 16) leaves behind the last pair of block 16j, in the run that
+starts once blocks 16j to 16j + 15 are finished. The last of them to finish
+is block 16j + 15, in partition 3. The run's first beat holds the last pair
+of block 16j and the first amplitudes of block 16j + 1. The FEC encoder
+takes it 30 cycles after the last window of block 16j + 15, which is the 29
+cycles of the table's last five rows and one more for the interleaver's run
+permission, a flop on the block counts of all four partitions. The run then
+sends a beat every cycle. The first amplitude of block 16j + m is amplitude
+300m of the 16 blocks from block 16j on, so it leaves floor(300m/64) - 4
+cycles after the run's first beat. Block 16j + 16 follows without a gap,
+because its partition finished it earlier.
 
 With the framer valid in every cycle, blocks reach every partition at least
 as fast as it maps them, so each partition maps its blocks back to back from
@@ -673,7 +675,8 @@ APB alone   The APB registers return to their reset values, and ``apb_pready``
             is low. The core keeps running. After release the APB side first
             sends ``CTRL.EN = 0``, so the core finishes the blocks it has
             taken and stops. It keeps its copies of ``RATE`` and the headers
-            until they are written again.
+            until they are written again, and a pending arming, which
+            applies at its block once ``CTRL.EN`` is set again.
 both        The two effects above together. The codebook store keeps its
             contents through either reset.
 ==========  ==================================================================
