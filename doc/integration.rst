@@ -466,8 +466,8 @@ document. A typical bring-up from reset runs as follows.
 1. Release ``presetn`` and ``rst_n``, and poll ``CORE`` until ``READY`` is
    set.
 2. With ``CTRL.EN`` at 0, write ``RATE`` to a codebook other than the ones
-   to be loaded. After an APB reset ``RATE`` is 0, so codebook 0 counts as
-   in use and cannot be written until ``RATE`` points elsewhere.
+   to be loaded. After the power-on resets ``RATE`` is 0, so codebook 0
+   counts as in use and cannot be written until ``RATE`` points elsewhere.
 3. For each codebook c, write each entry e by ``CB_ADDR`` = {c, e},
    ``CB_DATA0``, ``CB_DATA1`` and ``CB_CMD`` = 1 (WRITE). Then write
    ``HDR[c]``.

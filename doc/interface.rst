@@ -544,8 +544,8 @@ Resets and register accesses
    * - APB reset during a waiting core access
      - The access is dropped with the master. A write that had reached the
        core may or may not have taken effect there (the store, RATE, an
-       arming or a header's core copy), and the next accesses are served as
-       usual.
+       arming, a STATUS flag or a header's core copy), and the next accesses
+       are served as usual.
      - ``test=apb_reset``
 
 Streams
