@@ -286,7 +286,9 @@ Open (`signoff/pending` and below):
   enables the beat register's clock gate; a registered input stage would
   take it off the critical set.
 - Held blocks have no latency bound of their own while the input is slower
-  than a run of 16 blocks; they leave with the rest of the run or at a stop.
+  than a run of 16 blocks. They leave with the rest of the run, or in the
+  stop that clearing `CTRL.EN` starts, once the framer has brought the rest
+  of any block that it started.
 - The partition is 2.7 times the specification's cell estimate and the top
   2.8 times; the block is 288,853 cells synthesized against 108,000.
 - The input queue's reserve of four words is used up exactly by the
