@@ -13,7 +13,7 @@ export REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 
 # The top that the own checks, flat timing and hand-off read: 1.0's flow
-# (build/pcdm_top) or, for release 1.1, the in-use ECO's (build/eco_inuse)
+# (build/pcdm_top) or, for release 1.2, the ECO's (build/eco_1_2)
 export TOP_BUILD ?= build/pcdm_top
 ifeq ($(LEVEL),pcdm_top)
 ifneq ($(TOP_BUILD),build/pcdm_top)
@@ -190,8 +190,8 @@ check-scan-fault:
 	python3 tests/cases/scan_fault.py $$(scripts/own_netlist.sh pcdm_matcher $(OWN_STAGE)) $(OWN_DIR)/scan_fault.v
 	$(call must_fail,'chain 3 no match',python3 scripts/scan_shift.py $(OWN_DIR)/scan_fault.v --work $(OWN_DIR)/scan_fault)
 
-# The top's RTL with release 1.1's patched files, when TOP_BUILD is the ECO's
-RTL_REPLACE = $(if $(filter build/pcdm_top,$(TOP_BUILD)),,$(ECO_INUSE_REPLACE))
+# The top's RTL with the ECO's patched files, when TOP_BUILD is the ECO's
+RTL_REPLACE = $(if $(filter build/pcdm_top,$(TOP_BUILD)),,$(ECO_REPLACE))
 
 check-four-state:
 	python3 scripts/four_state.py $(LEVEL) $(if $(filter pcdm_top,$(LEVEL)),$(RTL_REPLACE))
@@ -315,11 +315,11 @@ pictures:
 
 # The ECO's top with the cells that the ECO added or rewired marked
 pictures-eco:
-	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_INUSE)/7_eco.def -rd width=1280 \
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_DIR)/7_eco.def -rd width=1280 \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) build/pcdm_matcher/views/pcdm_matcher.lef" \
-	  -rd highlight=$(ECO_INUSE)/eco_cells.txt \
-	  -rd highlight_caption="cells that the in-use ECO added or rewired ($$(grep -c . $(ECO_INUSE)/eco_cells.txt))" \
-	  -rd out=runs/pcdm_top_eco_inuse.png
+	  -rd highlight=$(ECO_DIR)/eco_cells.txt \
+	  -rd highlight_caption="cells that the ECO added or rewired ($$(grep -c . $(ECO_DIR)/eco_cells.txt))" \
+	  -rd out=runs/pcdm_top_eco_1_2.png
 
 # An OpenROAD script in the level's settings, for debugging
 run-tcl:
@@ -530,114 +530,128 @@ handoff-fault:
 	grep -qF "HANDOFF SDC $(DESIGN_NAME): FAIL" $(HANDOFF_FAULT_DIR)/check.out
 	grep -qE "PROBLEM func slow setup WNS differs by -[0-9.]+ ps" $(HANDOFF_FAULT_DIR)/check.out
 
-# Release 1.1: the in-use ECO on the routed top of release 1.0. The patches
-# in eco/ go on a copy of rtl/ and tb/, whose synthesis is the reference for
-# equivalence, and eco/inuse.tcl edits 1.0's routed top by name. Run with
-# LEVEL=pcdm_top (make eco-inuse does).
-ECO_INUSE := build/eco_inuse
-ECO_INUSE_PATCHES := eco/inuse_rtl.patch eco/inuse_tb.patch
-ECO_INUSE_CHANGED := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/inuse_rtl.patch)
-ECO_INUSE_REPLACE := $(foreach file,$(ECO_INUSE_CHANGED),--replace $(file)=$(ECO_INUSE)/src/$(file))
-ECO_INUSE_LOGS := $(ECO_INUSE)/logs
-ECO_INUSE_ENV := RESULTS_DIR=$(ECO_INUSE) REPORTS_DIR=$(ECO_INUSE)/reports SIGNOFF_MODE=flow
+# Release 1.2: the in-use fix and the answer fix in one ECO on the routed top
+# of release 1.0. The patches in eco/ go, in order, on a copy of rtl/ and
+# tb/, whose synthesis is the reference for equivalence. eco/inuse.tcl edits
+# 1.0's routed top by name, with eco/answer.tcl as its further edits. Run
+# with LEVEL=pcdm_top (make eco-release does).
+ECO_DIR := build/eco_1_2
+ECO_RTL_PATCHES := eco/inuse_rtl.patch eco/answer_rtl.patch
+ECO_TB_PATCHES := eco/inuse_tb.patch eco/answer_tb.patch
+ECO_EDITS := eco/answer.tcl
+ECO_CHANGED := $(sort $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_RTL_PATCHES)))
+ECO_REPLACE := $(foreach file,$(ECO_CHANGED),--replace $(file)=$(ECO_DIR)/src/$(file))
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_ENV := RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports SIGNOFF_MODE=flow
 
-.PHONY: eco-inuse eco-inuse-build eco-inuse-single-block eco-inuse-single-block-released
+.PHONY: eco-release eco-release-build eco-bench-single-block eco-bench-single-block-released \
+  eco-bench-reset-in-access eco-bench-reset-in-access-released
 
-eco-inuse:
+eco-release:
 	$(MAKE) eco views LEVEL=pcdm_matcher
 	$(MAKE) eco LEVEL=pcdm_top
-	$(MAKE) eco-inuse-build LEVEL=pcdm_top
+	$(MAKE) eco-release-build LEVEL=pcdm_top
 
-eco-inuse-build: $(ECO_INUSE)/7_eco.gds $(ECO_INUSE)/start_goals.toml
+eco-release-build: $(ECO_DIR)/7_eco.gds $(ECO_DIR)/start_goals.toml
 
 # Slack goals of the ECO's configuration: sign-off's slack check of the 1.0
 # configuration on the start database, whichever of 1.0's two layouts the
 # rebuild gave (the 1.0 flow does not repeat exactly)
-$(ECO_INUSE)/start_goals.toml: build/pcdm_top/7_eco.odb signoff/pcdm_top.toml flow/constraints/pcdm_top.sdc \
+$(ECO_DIR)/start_goals.toml: build/pcdm_top/7_eco.odb signoff/pcdm_top.toml flow/constraints/pcdm_top.sdc \
   eco/inuse_start_goals.py
-	@mkdir -p $(ECO_INUSE_LOGS)
-	signoff run signoff/pcdm_top.toml --only slack --out $(ECO_INUSE)/start_signoff -j 4 \
-	  > $(ECO_INUSE_LOGS)/start_signoff.log 2>&1 || { tail -n 20 $(ECO_INUSE_LOGS)/start_signoff.log; exit 1; }
-	python3 eco/inuse_start_goals.py $(ECO_INUSE)/start_signoff/report.json $@
+	@mkdir -p $(ECO_LOGS)
+	signoff run signoff/pcdm_top.toml --only slack --out $(ECO_DIR)/start_signoff -j 4 \
+	  > $(ECO_LOGS)/start_signoff.log 2>&1 || { tail -n 20 $(ECO_LOGS)/start_signoff.log; exit 1; }
+	python3 eco/inuse_start_goals.py $(ECO_DIR)/start_signoff/report.json $@
 
-$(ECO_INUSE)/src/stamp: $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) $(ECO_INUSE_PATCHES)
-	rm -rf $(ECO_INUSE)/src
-	mkdir -p $(ECO_INUSE)/src
-	cp -r rtl tb $(ECO_INUSE)/src/
-	for patch in $(ECO_INUSE_PATCHES); do patch -d $(ECO_INUSE)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+$(ECO_DIR)/src/stamp: $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES)
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb $(ECO_DIR)/src/
+	for patch in $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES); do patch -d $(ECO_DIR)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 # Synthesis reads only the RTL, so a change to the bench's patch leaves it be
-$(ECO_INUSE)/synth/1_synth.v: $(wildcard rtl/*.sv) eco/inuse_rtl.patch flow/scripts/synth.tcl flow/pcdm_top.mk \
-  flow/platform.mk | $(ECO_INUSE)/src/stamp
-	@mkdir -p $(ECO_INUSE)/synth/reports $(ECO_INUSE_LOGS)
-	RESULTS_DIR=$(ECO_INUSE)/synth REPORTS_DIR=$(ECO_INUSE)/synth/reports \
-	  VERILOG_FILES="$(patsubst rtl/%,$(ECO_INUSE)/src/rtl/%,$(wildcard rtl/*.sv))" \
-	  yosys -c flow/scripts/synth.tcl > $(ECO_INUSE_LOGS)/synth.log 2>&1 || { tail -n 30 $(ECO_INUSE_LOGS)/synth.log; exit 1; }
-	@grep -m1 " cells$$" $(ECO_INUSE)/synth/reports/synth_stat.txt
+$(ECO_DIR)/synth/1_synth.v: $(wildcard rtl/*.sv) $(ECO_RTL_PATCHES) flow/scripts/synth.tcl flow/pcdm_top.mk \
+  flow/platform.mk | $(ECO_DIR)/src/stamp
+	@mkdir -p $(ECO_DIR)/synth/reports $(ECO_LOGS)
+	RESULTS_DIR=$(ECO_DIR)/synth REPORTS_DIR=$(ECO_DIR)/synth/reports \
+	  VERILOG_FILES="$(patsubst rtl/%,$(ECO_DIR)/src/rtl/%,$(wildcard rtl/*.sv))" \
+	  yosys -c flow/scripts/synth.tcl > $(ECO_LOGS)/synth.log 2>&1 || { tail -n 30 $(ECO_LOGS)/synth.log; exit 1; }
+	@grep -m1 " cells$$" $(ECO_DIR)/synth/reports/synth_stat.txt
 
-$(ECO_INUSE)/difference.txt: build/pcdm_top/1_synth.v $(ECO_INUSE)/synth/1_synth.v eco/inuse_difference.py
-	python3 eco/inuse_difference.py build/pcdm_top/1_synth.v $(ECO_INUSE)/synth/1_synth.v $@
+$(ECO_DIR)/difference.txt: build/pcdm_top/1_synth.v $(ECO_DIR)/synth/1_synth.v eco/inuse_difference.py
+	python3 eco/inuse_difference.py build/pcdm_top/1_synth.v $(ECO_DIR)/synth/1_synth.v $@
 
 # The ECO, then up to three rounds of repair at markers that its route
 # leaves: the 1.0 ECO's first round, which frees the marked nets, then the
 # ECO's own rounds, which move only its own cells (the 1.0 ECO's second
 # round moves old cells too)
-$(ECO_INUSE)/7_eco.odb: build/pcdm_top/7_eco.odb $(ECO_INUSE)/difference.txt eco/inuse.tcl eco/inuse_round.tcl \
+$(ECO_DIR)/7_eco.odb: build/pcdm_top/7_eco.odb $(ECO_DIR)/difference.txt eco/inuse.tcl $(ECO_EDITS) eco/inuse_round.tcl \
   $(FLOW_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/eco_round.tcl flow/scripts/eco_finish.tcl flow/scripts/report.tcl
-	@mkdir -p $(ECO_INUSE_LOGS) $(ECO_INUSE)/reports
-	@rm -f $(ECO_INUSE)/7_eco_route.odb $(ECO_INUSE_LOGS)/eco_round*.log
-	$(ECO_INUSE_ENV) ECO_START=build/pcdm_top/7_eco.odb ECO_DIFFERENCE=$(ECO_INUSE)/difference.txt \
-	  $(OPENROAD) eco/inuse.tcl > $(ECO_INUSE_LOGS)/eco.log 2>&1 || { tail -n 30 $(ECO_INUSE_LOGS)/eco.log; exit 1; }
-	@grep -E "^(ECO start|ECO:|Timing)" $(ECO_INUSE_LOGS)/eco.log | grep -v "on clock leaf\|shifts into"
+	@mkdir -p $(ECO_LOGS) $(ECO_DIR)/reports
+	@rm -f $(ECO_DIR)/7_eco_route.odb $(ECO_LOGS)/eco_round*.log
+	$(ECO_ENV) ECO_START=build/pcdm_top/7_eco.odb ECO_DIFFERENCE=$(ECO_DIR)/difference.txt ECO_EDITS="$(ECO_EDITS)" \
+	  $(OPENROAD) eco/inuse.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco.log; exit 1; }
+	@grep -E "^(ECO start|ECO:|Timing)" $(ECO_LOGS)/eco.log | grep -v "on clock leaf\|shifts into"
 	@for round in 1 2 3; do \
-	  test -f $(ECO_INUSE)/7_eco_route.odb || break; \
+	  test -f $(ECO_DIR)/7_eco_route.odb || break; \
 	  script=$$([ $$round = 1 ] && echo flow/scripts/eco_round.tcl || echo eco/inuse_round.tcl); \
-	  $(ECO_INUSE_ENV) ECO_ROUND=$$round $(OPENROAD) $$script > $(ECO_INUSE_LOGS)/eco_round$$round.log 2>&1 \
-	    || { tail -n 30 $(ECO_INUSE_LOGS)/eco_round$$round.log; exit 1; }; \
-	  grep "^ECO" $(ECO_INUSE_LOGS)/eco_round$$round.log; \
+	  $(ECO_ENV) ECO_ROUND=$$round $(OPENROAD) $$script > $(ECO_LOGS)/eco_round$$round.log 2>&1 \
+	    || { tail -n 30 $(ECO_LOGS)/eco_round$$round.log; exit 1; }; \
+	  grep "^ECO" $(ECO_LOGS)/eco_round$$round.log; \
 	done
-	@test ! -f $(ECO_INUSE)/7_eco_route.odb || { echo "ECO: markers left after three rounds"; rm -f $@; exit 1; }
+	@test ! -f $(ECO_DIR)/7_eco_route.odb || { echo "ECO: markers left after three rounds"; rm -f $@; exit 1; }
 	@test -s $@
 
 # The timing stage rewrites the routed database in place, and a failure
 # leaves the routed one. Setup margin 20 ps, or the start's setup plus 1 ps;
 # hold floor the start's worst hold plus 1 ps (both from start_goals)
-$(ECO_INUSE)/timing.done: $(ECO_INUSE)/7_eco.odb eco/inuse_timing.tcl $(ECO_INUSE)/start_goals.toml
-	$(ECO_INUSE_ENV) ECO_INUSE_SETUP_MARGIN=20 ECO_INUSE_HOLD_MARGIN=1 ECO_INUSE_START_GOALS=$(ECO_INUSE)/start_goals.toml \
-	  $(OPENROAD) eco/inuse_timing.tcl > $(ECO_INUSE_LOGS)/eco_timing.log 2>&1 \
-	  || { tail -n 30 $(ECO_INUSE_LOGS)/eco_timing.log; exit 1; }
-	@grep -E "^(ECO timing|Timing)" $(ECO_INUSE_LOGS)/eco_timing.log
+$(ECO_DIR)/timing.done: $(ECO_DIR)/7_eco.odb eco/inuse_timing.tcl $(ECO_DIR)/start_goals.toml
+	$(ECO_ENV) ECO_INUSE_SETUP_MARGIN=20 ECO_INUSE_HOLD_MARGIN=1 ECO_INUSE_START_GOALS=$(ECO_DIR)/start_goals.toml \
+	  $(OPENROAD) eco/inuse_timing.tcl > $(ECO_LOGS)/eco_timing.log 2>&1 \
+	  || { tail -n 30 $(ECO_LOGS)/eco_timing.log; exit 1; }
+	@grep -E "^(ECO timing|Timing)" $(ECO_LOGS)/eco_timing.log
 	touch $@
 
-$(ECO_INUSE)/7_eco.gds: $(ECO_INUSE)/timing.done $(BLOCK_GDS)
+$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/timing.done $(BLOCK_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	  --output $(ECO_INUSE)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(BLOCK_LEFS) \
-	  --reference-dir $(ECO_INUSE) --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(ECO_INUSE_LOGS)/gds_tech.log 2>&1
+	  --output $(ECO_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(BLOCK_LEFS) \
+	  --reference-dir $(ECO_DIR) --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(ECO_LOGS)/gds_tech.log 2>&1
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(ECO_INUSE)/7_eco.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(ECO_INUSE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(ECO_INUSE_LOGS)/gds_merge.log 2>&1 || { tail -n 30 $(ECO_INUSE_LOGS)/gds_merge.log; exit 1; }
+	  -rd in_def=$(ECO_DIR)/7_eco.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_LOGS)/gds_merge.log 2>&1 || { tail -n 30 $(ECO_LOGS)/gds_merge.log; exit 1; }
 
-# The patched bench's single_block run on the patched RTL, which must pass,
-# and on the 1.0 RTL, where it must find the fault
-ECO_INUSE_BENCH_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/pcdm_top.json'))['files']))")
+# Bench runs of the patched bench: on the patched RTL, where they must pass,
+# and on 1.0's RTL, where they must find the fault (single_block the in-use
+# fault, reset_in_access the answer taken in a core reset)
+ECO_BENCH_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/pcdm_top.json'))['files']))")
 
-define eco_inuse_bench
+# eco_bench SOURCES, FOLDER, TEST
+define eco_bench
 	rm -rf $(2); mkdir -p $(2)
 	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -O2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  --top-module pcdm_top_tb -Mdir $(2) -o bench \
-	  $(foreach file,$(ECO_INUSE_BENCH_FILES),$(1)/$(file)) $(1)/rtl/models/fakeram7_128x64.sv tests/models/ICGx1_ASAP7_75t_R.v \
-	  $(ECO_INUSE)/src/tb/pcdm_reference_pkg.sv $(ECO_INUSE)/src/tb/pcdm_top_tb.sv > $(2)/build.log 2>&1 \
+	  $(foreach file,$(ECO_BENCH_FILES),$(1)/$(file)) $(1)/rtl/models/fakeram7_128x64.sv tests/models/ICGx1_ASAP7_75t_R.v \
+	  $(ECO_DIR)/src/tb/pcdm_reference_pkg.sv $(ECO_DIR)/src/tb/pcdm_top_tb.sv > $(2)/build.log 2>&1 \
 	  || { tail -n 20 $(2)/build.log; exit 1; }
-	timeout 600 $(2)/bench +test=single_block +period_ns=1.0 > $(2)/single_block.log 2>&1; \
-	  grep -E "taken|reached|^BENCH" $(2)/single_block.log
+	timeout 600 $(2)/bench +test=$(3) +period_ns=1.0 > $(2)/$(3).log 2>&1; \
+	  grep -E "taken|reached|answer|^BENCH" $(2)/$(3).log | tail -n 20
 endef
 
-eco-inuse-single-block: $(ECO_INUSE)/src/stamp
-	$(call eco_inuse_bench,$(ECO_INUSE)/src,$(ECO_INUSE)/bench)
-	test "$$(grep '^BENCH' $(ECO_INUSE)/bench/single_block.log | tail -n 1)" = "BENCH PASS"
+eco-bench-single-block: $(ECO_DIR)/src/stamp
+	$(call eco_bench,$(ECO_DIR)/src,$(ECO_DIR)/bench_single_block,single_block)
+	test "$$(grep '^BENCH' $(ECO_DIR)/bench_single_block/single_block.log | tail -n 1)" = "BENCH PASS"
 
-eco-inuse-single-block-released: $(ECO_INUSE)/src/stamp
-	$(call eco_inuse_bench,.,$(ECO_INUSE)/bench_released)
-	grep -q "^BENCH FAIL" $(ECO_INUSE)/bench_released/single_block.log
+eco-bench-single-block-released: $(ECO_DIR)/src/stamp
+	$(call eco_bench,.,$(ECO_DIR)/bench_single_block_released,single_block)
+	grep -q "^BENCH FAIL" $(ECO_DIR)/bench_single_block_released/single_block.log
+
+eco-bench-reset-in-access: $(ECO_DIR)/src/stamp
+	$(call eco_bench,$(ECO_DIR)/src,$(ECO_DIR)/bench_reset_in_access,reset_in_access)
+	test "$$(grep '^BENCH' $(ECO_DIR)/bench_reset_in_access/reset_in_access.log | tail -n 1)" = "BENCH PASS"
+
+eco-bench-reset-in-access-released: $(ECO_DIR)/src/stamp
+	$(call eco_bench,.,$(ECO_DIR)/bench_reset_in_access_released,reset_in_access)
+	grep -q "^BENCH FAIL" $(ECO_DIR)/bench_reset_in_access_released/reset_in_access.log

@@ -502,10 +502,13 @@ Resets and register accesses
        IN_RESET = 1 and READY = 0.
      - ``test=core_reset``
    * - Core access waiting when a core reset starts
-     - PSLVERR. A CB_CMD.WRITE, RATE or STATUS write that had reached the
-       core can have taken effect, and an arming that had reached it is
-       cancelled.
-     - ``test=core_reset``
+     - PSLVERR, unless the APB side had already taken the core's answer, in
+       which case the access completes with that answer. After PSLVERR, a
+       CB_CMD.WRITE, RATE or STATUS write that had reached the core can have
+       taken effect, and an arming that had reached it is cancelled. CTRL,
+       HDR and every refused register keep their values.
+     - ``test=core_reset``, ``test=reset_in_access`` (the reset falling 0
+       to 63 ``clk`` cycles after the setup edge)
    * - Core access whose setup phase is at the first ``pclk`` edge after
        ``rst_n`` rises
      - PSLVERR with no wait state. The core clears its level five ``clk``

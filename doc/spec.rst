@@ -123,7 +123,14 @@ meet).
 
 The core flags its reset with a level that crosses into ``pclk``
 (``CORE.IN_RESET``). While it is set, any access that needs the core, new
-or already waiting, completes at once with ``apb_pslverr``. The shortest
+or already waiting, completes at once with ``apb_pslverr``. The one
+exception is an access whose answer the APB side took before the level
+reached it, which completes with that answer. The acknowledge and the level
+pass the same synchronizer, so the answer can be taken a ``pclk`` edge
+before the level is seen. The core therefore writes its answer (read data
+and error bit) with the acknowledge and keeps it, through its reset too,
+until it executes its next request, and the APB side gives a taken answer
+ahead of the level. The shortest
 legal core reset is 8 ns, less than a ``pclk`` period, so a plain level
 could fall between two ``pclk`` edges. The core therefore holds the level
 after its reset until the ``pclk`` side echoes it back through a second

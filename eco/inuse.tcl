@@ -1,8 +1,9 @@
-# Functional ECO of release 1.1 on the routed top of release 1.0: the in-use
-# check of a codebook whose only block is on its way to a partition. Every
-# object is found by name. The registers come from the difference between
-# the 1.0 and the patched synthesis (eco/inuse_difference.py), and the start
-# layout may be either of the layouts that a 1.0 rebuild gives.
+# Functional ECO on the routed top of release 1.0: the in-use check of a
+# codebook whose only block is on its way to a partition, and the further
+# fixes that ECO_EDITS names (release 1.2: eco/answer.tcl). Every object is
+# found by name. The registers come from the difference between the 1.0 and
+# the patched synthesis (eco/inuse_difference.py), and the start layout may
+# be either of the layouts that a 1.0 rebuild gives.
 
 set results $::env(RESULTS_DIR)
 set start $::env(ECO_START)
@@ -121,6 +122,17 @@ proc output_net {inst} {
   return $net
 }
 
+# A recoded register's QN net takes a name of the ECO's own. Left with 1.0's
+# generated name, the net could share its name with another register's in
+# the patched synthesis, and equivalence would pair the two registers by it.
+proc rename_output {inst prefix} {
+  set register [register_of [string map {\\ {}} [$inst getName]]]
+  set new_name ${prefix}[string trim [regsub -all {[^A-Za-z0-9]+} $register _] _]_qn
+  if {![[output_net $inst] rename $new_name]} {
+    error "the output net of $register could not take the name $new_name"
+  }
+}
+
 # inverter NAME, NET: a new inverter on NET and its output net
 proc inverter {name net} {
   set inst [new_cell INVx1_ASAP7_75t_R $name]
@@ -131,27 +143,20 @@ proc inverter {name net} {
 }
 
 # Difference of the patched synthesis
+# Lines that the in-use fix does not claim are left to the further edits of
+# ECO_EDITS, and any left after them fail the ECO
 set file [open $::env(ECO_DIFFERENCE)]
 set added {}
 set recoded {}
+set unclaimed {}
 foreach line [split [string trim [read $file]] "\n"] {
   lassign $line kind name
-  switch $kind {
-    added {
-      if {![regexp {^u_core_regs\.launched_codebook(|_before|_earlier)\[[0-3]\]\$} $name]} {
-        error "the patched synthesis adds $name, which this ECO does not build"
-      }
-      lappend added $name
-    }
-    recoded {
-      if {![regexp {^u_distributor\.g_lane\[[01]\]\.u_lane\.sent\[0\]\[[0-9]+\]\$} $name]} {
-        error "the patched synthesis recodes $name, which this ECO does not change"
-      }
-      lappend recoded $name
-    }
-    default {
-      error "the patched synthesis has '$line', which this ECO does not make"
-    }
+  if {$kind eq "added" && [regexp {^u_core_regs\.launched_codebook(|_before|_earlier)\[[0-3]\]\$} $name]} {
+    lappend added $name
+  } elseif {$kind eq "recoded" && [regexp {^u_distributor\.g_lane\[[01]\]\.u_lane\.sent\[0\]\[[0-9]+\]\$} $name]} {
+    lappend recoded $name
+  } else {
+    lappend unclaimed $line
   }
 }
 close $file
@@ -423,10 +428,23 @@ foreach lane {0 1} {
       attach $flop D $input
     }
   }
+  foreach flop $ends {
+    rename_output $flop eco_inuse_
+  }
   puts "ECO: lane $lane sent cone of [dict size $cone] cells, [dict size $affected] read the output registers:\
     [dict size $clones] cloned, $rewired rewired, [dict size $bypassed] inverters bypassed"
 }
 puts "ECO: [expr {[llength $new_cells] - $lane_cells}] cells for the lanes' sent flags"
+
+# Further fixes, which claim their lines of the difference
+if {[info exists ::env(ECO_EDITS)]} {
+  foreach script $::env(ECO_EDITS) {
+    source $script
+  }
+}
+if {[llength $unclaimed] > 0} {
+  error "the patched synthesis has [llength $unclaimed] differences that no edit makes, first '[lindex $unclaimed 0]'"
+}
 
 # Places: each new cell starts at the mean of the cells that it connects to,
 # the new ones included after the old ones have placed them

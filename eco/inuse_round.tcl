@@ -78,7 +78,7 @@ if {$round >= 2} {
   set cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match eco_inuse_* $name] && ![string match *launched_codebook* $name]} {
+    if {![string match eco_inuse_* $name] && ![string match eco_answer_* $name] && ![string match *launched_codebook* $name]} {
       continue
     }
     if {[near_marker [$inst getBBox] $boxes]} {

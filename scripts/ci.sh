@@ -79,19 +79,22 @@ function_steps() {
   step block_latency_fault make check-block-latency-fault
 }
 
-# Release 1.1's patched sources: the single_block run passes on the patched
-# RTL and finds the fault on 1.0's, and the ECO configuration's bench runs
+# Release 1.2's patched sources: the single_block and reset_in_access runs
+# pass on the patched RTL and find their faults on 1.0's, and the ECO
+# configuration's bench runs
 eco_steps() {
-  step eco_sources make build/eco_inuse/src/stamp LEVEL=pcdm_top
-  step eco_single_block make eco-inuse-single-block LEVEL=pcdm_top
-  step eco_single_block_released make eco-inuse-single-block-released LEVEL=pcdm_top
+  step eco_sources make build/eco_1_2/src/stamp LEVEL=pcdm_top
+  step eco_single_block make eco-bench-single-block LEVEL=pcdm_top
+  step eco_single_block_released make eco-bench-single-block-released LEVEL=pcdm_top
+  step eco_reset_in_access make eco-bench-reset-in-access LEVEL=pcdm_top
+  step eco_reset_in_access_released make eco-bench-reset-in-access-released LEVEL=pcdm_top
   # The ECO configuration includes slack goals that the build reads from
   # the start database; CI has no start, so they come from a test report
   # (the goals are not judged by the groups run here)
   step eco_start_goals python3 eco/inuse_start_goals.py tests/cases/eco_start_report.json build/ci/start_goals.toml
   step eco_start_goals_fault must_fail eco_start_goals_fault_check "START GOALS FAIL" \
     python3 eco/inuse_start_goals.py tests/cases/eco_start_report_no_hold.json build/ci/start_goals_fault.toml
-  step signoff_eco signoff run signoff/pcdm_top_eco_inuse.toml --only lock,design,bench -j 4 --out build/ci/signoff_eco \
+  step signoff_eco signoff run signoff/pcdm_top_eco_1_2.toml --only lock,design,bench -j 4 --out build/ci/signoff_eco \
     -D start_goals=build/ci/start_goals.toml
 }
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The block as shipped in release 1.1: both levels from the committed
-# sources to GDS as in 1.0, the in-use ECO on 1.0's routed top, the sign-off
+# The block as shipped in release 1.2: both levels from the committed
+# sources to GDS as in 1.0, the ECO on 1.0's routed top, the sign-off
 # command on the partition and on the ECO's top, and the project's own
 # checks on the routed partition and the ECO's top. Every step runs, and the
 # script fails if any of them did.
@@ -38,7 +38,8 @@ own_checks() {
   step routed_matcher make check-routed LEVEL=pcdm_matcher || own_failed=1
   step routed_top make check-routed LEVEL=pcdm_top || own_failed=1
   step flat_timing make flat-timing || own_failed=1
-  step single_block make eco-inuse-single-block LEVEL=pcdm_top || own_failed=1
+  step single_block make eco-bench-single-block LEVEL=pcdm_top || own_failed=1
+  step reset_in_access make eco-bench-reset-in-access LEVEL=pcdm_top || own_failed=1
   # hand-off views last, since they copy the flat timing reports
   step handoff make handoff || own_failed=1
   return $own_failed
@@ -62,16 +63,16 @@ if [[ " ${failed[*]-} " == *" flow_top "* ]]; then
   echo "== flow_eco not run: the top's flow failed"
   failed+=(flow_eco)
 else
-  step flow_eco make eco-inuse-build LEVEL=pcdm_top || failed+=(flow_eco)
+  step flow_eco make eco-release-build LEVEL=pcdm_top || failed+=(flow_eco)
 fi
 wait $matcher_signoff || failed+=(signoff_matcher)
 
 # The own checks read only the flow's databases, so they run beside the
 # ECO top's sign-off; they read the ECO's top and the patched RTL
-export TOP_BUILD=build/eco_inuse
+export TOP_BUILD=build/eco_1_2
 own_checks &
 own=$!
-step signoff_eco signoff run signoff/pcdm_top_eco_inuse.toml --record || failed+=(signoff_eco)
+step signoff_eco signoff run signoff/pcdm_top_eco_1_2.toml --record || failed+=(signoff_eco)
 wait $own || failed+=(own_checks)
 
 grep -h "^SIGNOFF" build/signoff_all/signoff_*.log

@@ -106,9 +106,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 # Request, acknowledge and the core-in-reset level pass two-flop
-# synchronizers, and the data beside them is held until the handshake ends.
-# Bounding every crossing to one core cycle keeps the held bits settled well
-# before the synchronized request is seen; hold does not apply.
+# synchronizers. The request's payload is held until the acknowledge is
+# seen, and the core's answer from the acknowledge until the core executes
+# its next request, through a core reset too. Bounding every crossing to one
+# core cycle keeps the held bits settled well before the synchronized level
+# that qualifies them is seen; hold does not apply.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
