@@ -30,7 +30,9 @@ reason = "functional ECO of release 1.2 on the routed top of release 1.0; the pa
 # at most the cells of 1.0 that it rewires (44 in the two lanes, 65 answer
 # gates and 12 gates of the APB answer), and reroutes at most four nets for
 # each cell that the in-use fix adds and two for each gate that the answer
-# fix rewires.
+# fix rewires. The ECO also renames the output nets of the 97 recoded
+# registers, and a renamed net counts twice, since its start name leaves and
+# its new name joins.
 [[goal]]
 figure = "cells_added"
 max = 115
@@ -49,7 +51,7 @@ max = 121
 
 [[goal]]
 figure = "nets_rerouted"
-max = 594
+max = 788
 
 # Slack no worse than sign-off's on the start database: the goals
 # setup_slack_ns and hold_slack_ns are in the included start_goals, which
