@@ -637,7 +637,7 @@ define eco_bench
 	  $(ECO_DIR)/src/tb/pcdm_reference_pkg.sv $(ECO_DIR)/src/tb/pcdm_top_tb.sv > $(2)/build.log 2>&1 \
 	  || { tail -n 20 $(2)/build.log; exit 1; }
 	timeout 600 $(2)/bench +test=$(3) +period_ns=1.0 > $(2)/$(3).log 2>&1; \
-	  grep -E "taken|reached|answer|^BENCH" $(2)/$(3).log | tail -n 20
+	  grep -E "taken|reached|reset in access|^BENCH" $(2)/$(3).log | tail -n 20
 endef
 
 eco-bench-single-block: $(ECO_DIR)/src/stamp

@@ -15,52 +15,63 @@ runs R34, R36 and R39 built the same design and flow. Every figure
 below names the run it comes from. Figures that rest on the SRAM's typical-only timing view or on
 the partition's abstract are marked as estimates.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0 with one functional ECO on the routed top, for
-the in-use check of a codebook whose only block is on its way into a
-partition (Interface, Requests that meet). Release 1.0 carries that fault:
-a header or store write can be taken in one or two ``clk`` cycles after
-the block starts, and the partition then maps the block with the new
-header. With 1.0, software must not rewrite a codebook that the last block
-taken may have used.
+Release 1.2 is release 1.0 with one functional ECO on the routed top that
+carries two fixes. Release 1.1 carried the first alone.
+
+- The in-use check of a codebook whose only block is on its way into a
+  partition (Interface, Requests that meet). Release 1.0 can take a header
+  or store write in one or two ``clk`` cycles after the block starts, and
+  the partition then maps the block with the new header. With 1.0,
+  software must not rewrite a codebook that the last block taken may have
+  used.
+- A core access met by a core reset (Interface, Resets and register
+  accesses). Releases 1.0 and 1.1 clear the core's answer in the core
+  reset, while the APB side can still take it. A refused write can then
+  complete without PSLVERR, and an out-of-range header can be left in HDR
+  and, after the copy, in the core. A legal CTRL or header write can
+  complete with PSLVERR and still take effect, and a RATE or STATUS read
+  can return 0 without PSLVERR. With 1.0 and 1.1, software must not reset
+  the core while a core access is waiting.
 
 The partitions are 1.0's, with the same databases, views and GDS. At the
 top the ECO adds cells and rewires nets, and keeps the outline, every pin
-and every placed cell of 1.0. It adds 12 registers in the core registers
-(``u_core_regs.launched_codebook*``), each on the clock leaf nearest to it
-and in a scan chain ahead of the nearest free scan flop on that leaf, so
-the chains of 1.0 grow by 12 flops in all. Each added register is a scan flop of the kit and carries its own
-inverter. One register of 1.0, ``u_codebook_store.request_reg[2]``, takes
-the regular threshold in place of the low one (same footprint, no wire
-moved): five of the new flops hang on the clock leaf of the flop that its
-scan link feeds, ``load_partition[1]``, and the later capture took that
-link's hold below 1.0's worst (R44, R45). Four 1.0 gates after
-``u_core_regs.started``, whose output the ECO's compare logic also loads,
-take the low threshold in place of the regular one for setup (R46); the
-number of such gates depends on the start, since the 1.0 rebuild gives
-one of two layouts. On R39's layout (R47, R48, R50) the router's repair beside
-the ECO laid a 1.0 wire of the codebook bus into ``u_matcher3`` again, and
-four 1.0 buffers and inverters on that path take the low threshold
-instead. The top's netlist, SPEF, GDS, Liberty, SDC and LEF views are
-written again from the ECO's database; the LEF's pins and obstructions
-are 1.0's, since no pin moved.
+and every placed cell of 1.0. For the in-use fix it adds 12 registers in
+the core registers (``u_core_regs.launched_codebook*``), each on the clock
+leaf nearest to it and in a scan chain ahead of the nearest free scan flop
+on that leaf, so the chains of 1.0 grow by 12 flops in all. Each added
+register is a scan flop of the kit and carries its own inverter. For the
+answer fix the core reset's input of the last gate of each of the 65
+answer registers (``u_core_regs.response_data``, ``response_error``) takes
+another input of the same gate, or a tie cell where the gate has none (4),
+and the APB answer's read data and PSLVERR gates change inputs, with one
+NAND2 added. The ECO's timing stage changes only thresholds of cells that
+the ECO made or rewired, or of 1.0 cells on the paths that it reached. On
+R39's layout (R48, R50, R51) the router's repair beside the ECO lays a 1.0
+wire of the codebook bus into ``u_matcher3`` again, and four 1.0 buffers
+and inverters on that path take the low threshold. On R41's layout (R46)
+four 1.0 gates after ``u_core_regs.started`` took it, and for hold one 1.0
+scan flop, ``u_codebook_store.request_reg[2]``, took the regular threshold
+in place of the low one. The top's netlist, SPEF, GDS, Liberty, SDC and LEF
+views are written again from the ECO's database; the LEF's pins and
+obstructions are 1.0's, since no pin moved.
 
 The tables below give 1.0's figures from R41, on R41's layout. Release
-1.1's release run R50 rebuilt 1.0 with R39's layout at both levels, and
-its ECO printed the lines of R48, whose ``pcdm_top_eco_inuse`` sign-off on
-that layout read setup +24.58 ps at SS and hold +5.38 ps at FF, clock
-slew 40.8 ps at TT, port skew 28.5 ps, static drop 1.65% on VSS and power
-133.8 mW. R50's own sign-off of the ECO's top did not end (run record);
-its hand-off timing reads the same setup and hold.
+1.2's figures are in the README and its run record. On R41's layout the
+ECO's top reads setup +10.6 ps at SS and hold +8.0 ps at FF, clock slew
+59.6 ps at TT, static drop 1.65% on VSS and power 133.8 mW (R52), and on
+R39's layout setup +24.6 ps and hold +5.4 ps (R51).
 
 The ECO is an all-layer change. The 1.0 layout has no spare cells, so the
 new cells take the fill's sites and base layers change. A metal-only fix
 would need spare cells placed with the 1.0 top, with inputs tied and the
-flops on the clock tree: for this fix, 12 spare scan flops and about 60
-gates (inverters, XNOR2, AND5, OR4 and the cone's AND3 and OA211 cells)
-near the core registers and the two distributor lanes.
+flops on the clock tree: for the in-use fix, 12 spare scan flops and about
+60 gates (inverters, XNOR2, AND5, OR4 and the cone's AND3 and OA211 cells)
+near the core registers and the two distributor lanes. The answer fix's
+rewiring is metal-only, and its four tie cells and one NAND2 would need
+spares near the core registers and the APB block.
 
 Outline and pins
 ----------------
@@ -527,7 +538,12 @@ Open limitations
   such a codebook where the full rate is needed.
 - Release 1.0 only: a header or store write to a codebook can be taken
   while the only block of that codebook is on its way from the distributor
-  into a partition's queue (Release 1.1, above). Release 1.1 refuses it.
+  into a partition's queue (Release 1.2, above). Releases 1.1 and 1.2
+  refuse it.
+- Releases 1.0 and 1.1: a core access that a core reset meets while its
+  answer crosses into ``pclk`` can complete with an answer that breaks the
+  register rules (Release 1.2, above). Release 1.2 completes it with
+  PSLVERR and no change, or with its own answer.
 - Held blocks have no latency bound of their own while the input is slower
   than a run of 16 blocks.
 - Flat timing in ``shift`` leaves out the registers behind clock gates

@@ -17,70 +17,91 @@ codebook store's two SRAMs in its west third, and the 25 x 25 um keep-out in
 the north-east corner. The M8 and M9 power mesh is left out of the picture.
 
 **Status: release 1.0, commit 9f6084e, is signed off at both levels.
-Release 1.1, release 1.0 with the in-use ECO on the routed top, is commit
-2240fd8 (its design and flow are those of cac08fd). Its release run R50,
-one `make signoff` from a clean clone, rebuilt 1.0 (R39's layout), made
-the ECO, and passed the partition's sign-off (with `--release` too), every
-own check and the hand-off build. The ECO top's own sign-off did not end
-in R50: the `--record` run was killed for memory and the `--release` run
-had passed 26 checks and was still in drc at the hand-in. The ECO
-configuration's last SIGNOFF PASS is R48's, on the same layout with the
-same ECO (record `runs/r47_release_run.rst`). Release 1.1 is therefore not
-yet signed off by its release run.**
+Release 1.2 is release 1.0 with one ECO on the routed top that carries the
+in-use fix of release 1.1 and the answer fix. Its design and flow are
+those of commit 59d8aa2; commit 147e961 counts the ECO's renamed nets in
+the ECO configuration's bound on rerouted nets. The release run of
+59d8aa2, R52, rebuilt 1.0 with R41's layout and passed the partition's
+sign-off (with `--release` too), but its ECO top's sign-off would have
+failed that bound (about 605 nets against 594) and was stopped. On R52's
+build, the ECO configuration of 147e961 gives the sign-off below. A release
+run of 147e961 from a clean clone has not been made, so release 1.2 is
+not yet signed off by its own release run (record
+`runs/r51_answer_eco.rst`).**
 
-Release 1.0 carries one functional fault. A header or store write to a
-codebook is taken, instead of refused with PSLVERR, when its in-use check
-falls in one of two cycles while the codebook's only block is on its way
-into a partition, which then maps that block with the new header
-(design review IU-1). 1.0's sign-off runs leave the bench run that shows
-it, `test=single_block`, out, so 1.0's top SIGNOFF PASS says nothing about
-this fault. Release 1.1 fixes it.
+Release 1.0 carries two functional faults, and release 1.1 the second:
 
-Release 1.1 (records `runs/r42_inuse_eco.rst` and
-`runs/r47_release_run.rst`):
+- In-use (design review IU-1): a header or store write to a codebook is
+  taken, instead of refused with PSLVERR, when its in-use check falls in
+  one of two cycles while the codebook's only block is on its way into a
+  partition, which then maps that block with the new header. 1.0's
+  sign-off runs leave the bench run that shows it, `test=single_block`,
+  out. Releases 1.1 and 1.2 fix it.
+- Answer in a core reset: a core reset that meets a core access while its
+  answer crosses into `pclk` can give that access an answer that breaks
+  the register rules (interface, Resets and register accesses). The core
+  cleared its answer in its reset, the APB side could take the cleared
+  answer one `pclk` edge before it saw IN_RESET, and it then put IN_RESET
+  ahead of the answer that it had taken. Refused writes then complete
+  without PSLVERR (an out-of-range header is left in HDR and copied into
+  the core), legal CTRL and header writes complete with PSLVERR and take
+  effect, and RATE and STATUS reads return 0 without PSLVERR. The sign-off
+  runs of 1.0 and 1.1 have no bench run that shows it. Release 1.2 fixes
+  it.
 
-- The fix is a patch of two top-level modules (`eco/inuse_rtl.patch`): the
-  core registers keep the codebooks of the blocks started in the last three
-  cycles, and each distributor lane sets a block's sent flag in the cycle
-  that its first word leaves. The widened `test=single_block` is a patch of
-  the bench (`eco/inuse_tb.patch`). 1.0's RTL, bench, constraints, flow
-  scripts and sign-off configurations are unchanged, and `make` still
-  builds 1.0's databases.
-- `eco/inuse.tcl` makes the fix on the routed 1.0 top, by name, on either
-  of the two layouts that the 1.0 rebuild gives: 72 cells added on R39's
-  layout (R50), 71 on R41's (R46), none removed or moved, every 1.0 pin,
-  outline and placed cell kept; the partitions are 1.0's databases, views
-  and GDS. Each of the 12 new flops is hung on its nearest clock leaf and
-  shifts into the nearest free scan flop on that leaf. Its timing stage
-  (`eco/inuse_timing.tcl`) changes only thresholds, against slack goals
-  read from the start database: on R39's layout four 1.0 buffers and
-  inverters on the codebook bus into `u_matcher3`, whose wire the router
-  laid again beside the ECO (RVT to LVT); on R41's layout four 1.0 gates
-  after `u_core_regs.started`, whose QN the ECO's compare logic loads, and
-  for hold one 1.0 scan flop (`u_codebook_store.request_reg[2]`, LVT to
-  RVT).
-- `pcdm_top_eco_inuse` (`signoff/pcdm_top_eco_inuse.toml`, the top's locked
+Release 1.2 (record `runs/r51_answer_eco.rst`):
+
+- The fixes are patches of the top-level RTL, applied in order:
+  `eco/inuse_rtl.patch` (the core registers keep the codebooks of the
+  blocks started in the last three cycles, and each distributor lane sets
+  a block's sent flag in the cycle that its first word leaves) and
+  `eco/answer_rtl.patch` (the core's answer registers have no reset and
+  keep the answer until the next request executes, and the APB side gives
+  a taken answer ahead of IN_RESET). The bench's patches add
+  `test=single_block` (`eco/inuse_tb.patch`) and `test=reset_in_access`
+  (`eco/answer_tb.patch`), which sweeps `rst_n` falling 0 to 63 `clk`
+  cycles after a core access's setup edge over nine kinds of access. Both
+  runs pass on the patched RTL and fail on 1.0's. 1.0's RTL, bench, flow
+  scripts and sign-off configurations are unchanged, the top SDC only in
+  its crossing comment, and `make` still builds 1.0's databases.
+- `eco/inuse.tcl`, with `eco/answer.tcl` as its further edits, makes both
+  fixes on the routed 1.0 top by name, on either of the two layouts that
+  the 1.0 rebuild gives, and keeps every pin, the outline and every placed
+  cell. The in-use part adds 12 flops, each on its nearest clock leaf and
+  shifting into the nearest free scan flop on that leaf. The answer part
+  moves the core reset's input of the last gate of each of the 65 answer
+  registers to another input of the same gate or to a tie cell (4), and
+  changes the inputs of 11 read data gates and of PSLVERR's gate, with one
+  NAND2 added. The timing stage changes only thresholds.
+- `pcdm_top_eco_1_2` (`signoff/pcdm_top_eco_1_2.toml`, the top's locked
   limits, a `[frozen]` table on the routed 1.0 top, goals on the frozen
-  figures, and slack no worse than the start's, read by the build from
-  sign-off's slack check of the 1.0 configuration on the start database):
-  **SIGNOFF PASS** on R45, R46 (R41's layout) and R48 (R39's layout,
-  31 checks); on R50, the release run, its `--release` run passed 26
-  checks (drc, mutants and the record check had not ended at the
-  hand-in). `test=single_block` is among its twelve bench runs and passes on
-  the patched RTL and the ECO's netlist. The same run fails on the 1.0 RTL
-  (3 of 46 header and 3 of 46 store writes taken).
-- The partition of R50: **SIGNOFF PASS** (28 checks), and with
-  `--release` **SIGNOFF PASS** (29 checks); its views are R39's hand-off
-  views, checksum for checksum.
-- Own checks on the ECO's top, R50: all pass (scan shift through 9 chains
+  figures, and slack no worse than the start's): on R52's build with
+  147e961's configuration, **SIGNOFF PASS** (30 checks, `--record`),
+  setup +10.60 ps and hold +7.96 ps against the start's +9.85 and +7.96 ps,
+  76 cells added, 26 resized, 599 nets rerouted. Its `--release` run on the same build had passed every check up to drc and was still in drc at the hand-in. On R51
+  (R39's layout) 59d8aa2's configuration passed 29 checks in a run without
+  `--record`, whose build had no sign-off of the partition (levels and
+  record failed for that reason alone). `test=single_block` and
+  `test=reset_in_access` are among the twelve bench runs and pass on the
+  patched RTL and, in gate simulation, on the ECO's netlist.
+- The partition of R52: **SIGNOFF PASS** (28 checks), and with
+  `--release` **SIGNOFF PASS** (29 checks), R41's figures (setup +6.5 ps,
+  hold +6.8 ps).
+- Own checks on R52's ECO top: all pass (scan shift through 9 chains
   and 44,462 flops, four-state on the patched RTL and the ECO's netlist,
   read-to-output 5 to 6 cycles, block latency 76 and 77 cycles, queue
-  reserve, cell mix, routed floorplan, flat timing `func` SS setup +8.4 ps
-  and FF hold +5.4 ps, `shift` +602.1 ps and +5.4 ps, `test=single_block`
-  0 of 46 header and 0 of 46 store writes taken), and the hand-off build
-  (`HANDOFF PASS`, SDC check 0.00 ps, 157 files).
-- The 1.0 configuration `signoff/pcdm_top.toml` on the rebuilt 1.0 top of
-  R42 with 1.0's bench runs: SIGNOFF PASS (30 checks).
+  reserve, cell mix, routed floorplan, flat timing `func` SS setup +6.5 ps
+  and FF hold +6.8 ps, `shift` +599.7 ps and +8.0 ps, `test=single_block`
+  0 of 46 header and 0 of 46 store writes taken, `test=reset_in_access`),
+  and the hand-off build (`HANDOFF PASS`, SDC check 0.00 ps at both
+  levels).
+
+Release 1.1, commit 2240fd8 (records `runs/r42_inuse_eco.rst` and
+`runs/r47_release_run.rst`), is release 1.0 with the in-use fix alone. Its
+configuration `pcdm_top_eco_inuse` passed sign-off on R45, R46 and R48.
+Its release run R50 passed the partition's sign-off, every own check and
+the hand-off build, but the ECO top's own sign-off did not end. It carries
+the answer fault, and release 1.2 replaces it.
 
 Release 1.0 (record `runs/r41_release_run.rst`): the release run R41 is
 one `make signoff` from a clean clone of 9f6084e with an empty build
@@ -142,29 +163,29 @@ the 1.5 mW taken for each SRAM. Runs are listed in `runs/runs.rst`.
 | mutants | 26 of 30, 14 of 20 in control | partition 93% and 100% in control; top 100% and 90% in control (survivors 92 and 101) | R41 sign-off |
 | hand-off SDC | within 1 ps of sign-off's slack | 0.00 ps at both levels, `func` and `shift`, slow and fast | `make handoff`, R41 |
 
-Release 1.1's top (`pcdm_top_eco_inuse` sign-off on the ECO's database)
-on both 1.0 layouts: R48 on R39's layout, whose start is R47's 1.0 top,
-the layout that R50, the release run, rebuilt with the same ECO lines; and
-R46 on R41's layout, whose start is R42's rebuilt 1.0 top. Start figures
-that its own sign-off did not read name the run of the same layout that
-did.
+Release 1.2's top (`pcdm_top_eco_1_2` sign-off on the ECO's database) on
+both 1.0 layouts: R52 on R41's layout, the release run's build, signed off
+with the configuration of 147e961; and R51 on R39's layout, a sign-off run
+of 59d8aa2's configuration that wrote no record. Start figures come from
+the start goals, which the build reads from sign-off's slack check of the
+1.0 configuration on the start database, or name the run that read them.
 
-| figure | start, R39's layout (R47) | ECO, R48 | start, R41's layout (R42) | ECO, R46 | goal |
+| figure | start, R41's layout (R52) | ECO, R52 | start, R39's layout (R51) | ECO, R51 | goal |
 |---|---|---|---|---|---|
-| setup at SS, `func` | +24.29 ps | +24.58 ps (R50 hand-off timing: +24.58 ps) | +9.85 ps | +10.76 ps | no worse: met |
-| hold at FF | +5.38 ps | +5.38 ps (R50 hand-off timing: +5.38 ps) | +7.96 ps | +7.96 ps | no worse: met |
-| setup at TT and FF, `func` | +189.7 and +253.0 ps (R39) | +190 and +252 ps | +173.4 and +252.0 ps (R41) | +175.6 and +255.2 ps | slack >= 0 |
-| setup in `shift` at SS | +317.8 ps (R39) | +317.8 ps | +302.4 ps (R41) | +302.4 ps | slack >= 0 |
-| cells added, removed, moved, resized | -- | 72, 0, 0, 4 | -- | 71, 0, 0, 27 | at most 110, 0, 0, 44 |
-| nets rerouted | -- | 249 | -- | 332 | at most 440 |
-| static IR drop (estimate), power (estimate) | 1.65%, 133.8 mW (R39) | 1.65%, 133.8 mW | 1.65%, 133.8 mW | 1.65%, 133.8 mW | at most 2% |
-| clock slew at TT, port skew | 40.8 ps, 28.9 ps (R39) | 40.8 ps, 28.5 ps | 59.7 ps, 40.5 ps (R41) | 59.65 ps, 39.3 ps | 60 ps, 50 ps |
-| DRC | 0 beyond the stock classes | 0 beyond the stock classes (147,811 stock markers) | 0 beyond the stock classes | 0 beyond the stock classes (244 windows) | -- |
-| mutants | 100%, 90% in control | 100%, 90% in control | 100%, 90% in control | 100%, 90% in control (survivors 92 and 101) | 26 of 30, 14 of 20 |
+| setup at SS, `func` | +9.85 ps | +10.60 ps | +24.29 ps | +24.58 ps | no worse: met |
+| hold at FF | +7.96 ps | +7.96 ps | +5.38 ps | +5.38 ps | no worse: met |
+| setup at TT and FF, `func` | +173.4 and +252.0 ps (R41) | +174.0 ps and +253.6 ps | +189.7 and +253.0 ps (R39) | +189.6 ps and +253.2 ps | slack >= 0 |
+| setup in `shift` at SS | +302.4 ps (R41) | +302.7 ps | +317.8 ps (R39) | +317.8 ps | slack >= 0 |
+| cells added, removed, moved, resized | -- | 76, 0, 0, 26 | -- | 77, 0, 0, 4 | at most 115, 0, 0, 121 |
+| nets rerouted | -- | 599 | -- | 517 | at most 788 (594 in 59d8aa2) |
+| static IR drop (estimate), power (estimate) | 1.65%, 133.8 mW (R41) | 1.65%, 133.8 mW | 1.65%, 133.8 mW (R39) | 1.60%, 17.5 mW (partitions left out) | at most 2% |
+| clock slew at TT, port skew | 59.7 ps, 40.5 ps (R41) | 59.6 ps, 39.7 ps | 40.8 ps, 28.9 ps (R39) | 40.8 ps, 28.5 ps | 60 ps, 50 ps |
+| DRC | 0 beyond the stock classes | 0 beyond the stock classes (147,539 stock markers) | 0 beyond the stock classes | 0 beyond the stock classes (147,833 stock markers) | -- |
+| mutants | 100%, 90% in control | 100%, 90% in control | 100%, 90% in control | 100%, 90% in control | 26 of 30, 14 of 20 |
 
-<img src="runs/pcdm_top_eco_inuse.png" alt="ECO top with the ECO's cells marked" width="700">
+<img src="runs/pcdm_top_eco_1_2.png" alt="ECO top with the ECO's cells marked" width="700">
 
-R50's top with the 116 cells that the ECO added or rewired marked
+R52's top with the 197 cells that the ECO added or rewired marked
 (`make pictures-eco`), all in the west half of the top's strip.
 
 ## What is closed and what is open
@@ -198,12 +219,16 @@ Closed:
 - The hand-off build (`make handoff`): every view of both levels, the
   stand-alone SDC per mode and corner within 0.00 ps of sign-off's slack,
   and the file list with sizes and checksums in the run record.
-- The in-use fault of release 1.0, fixed in release 1.1 by the ECO on the
-  routed top, on both 1.0 layouts (R44 to R46 on R41's, R48 and R50 on
-  R39's): the ECO configuration runs `test=single_block`, which sweeps the
-  write's check over cycles -2 to 20 of the block's beat for one-word and
-  two-word blocks, header and store writes, and passes; the ECO's frozen
-  figures and slack meet their goals (SIGNOFF PASS).
+- The in-use fault of release 1.0, fixed by the ECO on the routed top in
+  releases 1.1 and 1.2, on both 1.0 layouts (R44 to R46 and R52 on R41's,
+  R48, R50 and R51 on R39's): the ECO configurations run
+  `test=single_block`, which sweeps the write's check over cycles -2 to 20
+  of the block's beat for one-word and two-word blocks, header and store
+  writes, and passes.
+- The answer fault of releases 1.0 and 1.1, fixed by release 1.2's ECO on
+  both 1.0 layouts (R51, R52): `test=reset_in_access` passes on the patched
+  RTL and on the ECO's netlist in gate simulation, and fails on 1.0's RTL;
+  the ECO's netlist is proved equal to the patched synthesis.
 - Release 1.1 at commit 2240fd8, release run R50 from a clean clone: the
   partition SIGNOFF PASS (28 checks, and 29 with `--release`), every own
   check and the hand-off build on the ECO's top.
@@ -238,17 +263,27 @@ Open (`signoff/pending` and below):
   layout parted from there (R41 gave R32 and R33's figures, R39 R21's and
   R34's). The mirroring step is still in the flow; both sets of figures
   pass sign-off.
-- Release 1.0 keeps the in-use fault (design review IU-1): 1.0's sign-off
-  runs leave `test=single_block` out, and the run fails on 1.0's RTL.
-- Release 1.1's release run R50 as one command: in `make signoff` the ECO
-  top's `signoff run --record` was stopped by the out-of-memory killer
-  at 16:11, since the `--release` run of the same configuration had been
-  started beside it (about 10 GB each) while the top's scan shift check
-  ran. The `--release` run had passed 26 checks and was in drc (114 of 244
-  windows) at the hand-in, so R50 gives no SIGNOFF line for the ECO
-  configuration. To do: `signoff run signoff/pcdm_top_eco_inuse.toml
-  --record`, then `--release`, on R50's build or a new one, with nothing
-  large beside them.
+- Release 1.0 keeps the in-use fault (design review IU-1), and releases
+  1.0 and 1.1 the answer fault: their sign-off runs leave
+  `test=single_block` and `test=reset_in_access` out, and both runs fail on
+  1.0's RTL.
+- Release 1.2's release run: R52, the release run of 59d8aa2, stopped its
+  ECO top's sign-off, whose bound on rerouted nets (594) left out the 97
+  output nets that the ECO renames, each counted twice. 147e961 corrects
+  the bound to 788. The sign-off of 147e961's configuration ran on R52's
+  build, not in a release run of its own. To do: one `make signoff` from a
+  clean clone of 147e961 or later, then `signoff run --release` on
+  `pcdm_matcher` and `pcdm_top_eco_1_2`.
+- The answer fix's bench run observes the core's headers through HDR and
+  the copy after each reset, and through 32 blocks of codebook 5 at the
+  end; the core's own copy of a header is not read in each case, since the
+  sign-off benches may not reach inside the design. A write whose request
+  reaches the core 15 to 17 cycles after the setup edge executes there and
+  still ends with PSLVERR; the copy after the reset restores CTRL and the
+  headers, and RATE and STATUS writes may keep their effect, as the
+  interface allows. `test=reset_in_access` runs after `test=core_reset` in
+  one run, since the sign-off benches allow twelve runs, and takes 672 us
+  of simulated time, most of it the copy after each of its 512 resets.
 - The in-use fix's margins: the lane's sent term now overlaps the
   partition's `st_cb_tags` by three cycles where 1.0's overlapped by four,
   so a register added later on either path would open a gap (design
@@ -259,7 +294,7 @@ Open (`signoff/pending` and below):
   access phase's first `pclk` edge) comes from the RTL's request path, and
   each round fails if the measured edge differs.
 - The ECO's top is all-layer: 1.0's layout has no spare cells (integration
-  notes, Release 1.1).
+  notes, Release 1.2).
 - Sustained rate at a general codebook: a legal codebook with one-bit
   prefixes is estimated at 38,100 amplitudes per 1,000 cycles, because the
   compaction holds 16 codewords a pass (design review AR-1). No codebook of
@@ -333,19 +368,24 @@ The flow, one stage a script with a checkpoint each, under `build/LEVEL/`
     make flat-timing                      # both levels' routed netlists and SPEF together in OpenSTA
     make handoff                          # the hand-off views below, into build/handoff/LEVEL
     make pictures                         # the layout pictures in runs/
-    make eco-inuse                        # release 1.1: both levels as above, then the in-use ECO into build/eco_inuse
-    make eco-inuse-single-block           # the patched bench's single_block run on the patched RTL (must pass)
-    make eco-inuse-single-block-released  # the same run on 1.0's RTL (must fail)
+    make eco-release                      # release 1.2: both levels as above, then the ECO into build/eco_1_2
+    make eco-bench-single-block           # the patched bench's single_block run on the patched RTL (must pass)
+    make eco-bench-single-block-released  # the same run on 1.0's RTL (must fail)
+    make eco-bench-reset-in-access        # the patched bench's reset_in_access run on the patched RTL (must pass)
+    make eco-bench-reset-in-access-released  # the same run on 1.0's RTL (must fail)
 
 Own checks, flat timing and the hand-off build read the ECO's top with
-`TOP_BUILD=build/eco_inuse` (and the patched RTL where they simulate it).
+`TOP_BUILD=build/eco_1_2` (and the patched RTL where they simulate it).
 Release 1.0's top configuration stays runnable on a 1.0 build:
-`signoff run signoff/pcdm_top.toml`.
+`signoff run signoff/pcdm_top.toml`. Release 1.1's in-use ECO alone
+(`make eco-inuse`, `signoff/pcdm_top_eco_inuse.toml` on
+`build/eco_inuse`) runs at its release commit, 2240fd8; at later commits
+its configuration is kept as released, and its ECO script and patches
+serve release 1.2's ECO.
 
-`make signoff` builds release 1.1: all of it from a clean checkout, the
-in-use ECO, then `signoff run` on the partition and on
-`pcdm_top_eco_inuse`, and the own checks on the ECO's top
-(`scripts/signoff_all.sh`), with the
+`make signoff` builds release 1.2: all of it from a clean checkout, the
+ECO, then `signoff run` on the partition and on `pcdm_top_eco_1_2`, and
+the own checks on the ECO's top (`scripts/signoff_all.sh`), with the
 partition's sign-off beside the top's flow and the own checks and the
 hand-off build beside the top's sign-off. In R41 it took 4 h 26 min at
 eight threads: the partition 2 h 13 min from synthesis to its views, the
