@@ -165,7 +165,8 @@ The ECO top's sign-off was stopped 9 minutes in, before its goals check,
 because the DEFs of its frozen check already showed the bound on rerouted
 nets missed: against the start, 335 common nets had other wires, 97 names
 were only in the start and 173 only in the final database, about 605 in
-all against the bound of 594. The 97 names are the output nets of the
+all against the bound of 594 (sign-off's own count, from the run below:
+599). The 97 names are the output nets of the
 recoded registers, which the ECO renames, and each counts twice. The bound
 had been derived from the nets that the edits touch and left the renames
 out; on R51 they gave 194 of its 517. Commit 147e961 adds them (788). The
@@ -192,9 +193,10 @@ floorplan, flat timing (``func`` SS setup +6.5 ps, FF hold +6.8 ps,
 and 0 of 46 store writes taken), ``test=reset_in_access`` and the hand-off
 build (``HANDOFF PASS``, SDC check 0.00 ps at both levels). ``make
 signoff`` itself ended ``signoff: 1 steps failed: signoff_eco``.
-The ``--release`` run of the ECO configuration on R52's build, started at
-08:05, had passed every check up to drc and was still in drc at the
-hand-in, so it gives no SIGNOFF line.
+The ``--release`` run of the ECO configuration on R52's build, 08:05 to
+08:31::
+
+    SIGNOFF PASS pcdm_top_eco_1_2: 31 passed; not applicable: antenna, rebuilt, faults
 
 What did not run
 ----------------

@@ -23,7 +23,7 @@ those of commit 59d8aa2; commit 147e961 counts the ECO's renamed nets in
 the ECO configuration's bound on rerouted nets. The release run of
 59d8aa2, R52, rebuilt 1.0 with R41's layout and passed the partition's
 sign-off (with `--release` too), but its ECO top's sign-off would have
-failed that bound (about 605 nets against 594) and was stopped. On R52's
+failed that bound (599 nets against 594) and was stopped. On R52's
 build, the ECO configuration of 147e961 gives the sign-off below. A release
 run of 147e961 from a clean clone has not been made, so release 1.2 is
 not yet signed off by its own release run (record
@@ -78,7 +78,7 @@ Release 1.2 (record `runs/r51_answer_eco.rst`):
   figures, and slack no worse than the start's): on R52's build with
   147e961's configuration, **SIGNOFF PASS** (30 checks, `--record`),
   setup +10.60 ps and hold +7.96 ps against the start's +9.85 and +7.96 ps,
-  76 cells added, 26 resized, 599 nets rerouted. Its `--release` run on the same build had passed every check up to drc and was still in drc at the hand-in. On R51
+  76 cells added, 26 resized, 599 nets rerouted. With `--release` on the same build, **SIGNOFF PASS** (31 checks, the record check included). On R51
   (R39's layout) 59d8aa2's configuration passed 29 checks in a run without
   `--record`, whose build had no sign-off of the partition (levels and
   record failed for that reason alone). `test=single_block` and
