@@ -158,6 +158,10 @@ R52    pcdm_matcher  28  63,934    +6.5        0         +6.8      0      0    1
 R52    pcdm_top      28  33,135    +9.8        0         +8.0      0      0    95,373, 82%        59d8aa2, ECO
 R52    pcdm_top      28  32,969    -15.2       -0.133    +8.0      0      0    95,384, 82%        1.2 ECO, routed
 R52    pcdm_top      28  32,969    +10.6       0         +8.0      0      0    95,384, 82%        1.2 ECO, timing
+R53    pcdm_matcher  28  63,934    +8.4        0         +7.1      0      0    10,763, 49%        767b935, ECO
+R53    pcdm_top      28  33,135    +24.3       0         +5.4      0      0    95,396, 82%        767b935, ECO
+R53    pcdm_top      28  32,969    +23.2       0         +5.4      0      0    95,407, 82%        1.2 ECO, routed
+R53    pcdm_top      28  32,969    +24.6       0         +5.4      0      0    95,407, 82%        1.2 ECO, timing
 =====  ============  ==  ========  ==========  ========  ========  =====  ===  =================  ===============
 
 Records of the runs that decided something: R1 (first synthesis and the
@@ -176,5 +180,5 @@ that signs both levels off, and the hand-off build's fixes), R41 (the
 release run of release 1.0), R42 to R46 (1.0 rebuilt, and the in-use ECO
 of release 1.1), R47 to R50 (the release runs of release 1.1, the ECO on
 R39's layout), R51 and R52 (the answer fix and the release run of release
-1.2), and the window width. The
+1.2), R53 (the release run of release 1.2 that signs it off), and the window width. The
 sign-off runs write their figures to ``signoff.csv``.

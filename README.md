@@ -16,18 +16,17 @@ along the south edge, the strip of top logic along the north edge with the
 codebook store's two SRAMs in its west third, and the 25 x 25 um keep-out in
 the north-east corner. The M8 and M9 power mesh is left out of the picture.
 
-**Status: release 1.0, commit 9f6084e, is signed off at both levels.
-Release 1.2 is release 1.0 with one ECO on the routed top that carries the
-in-use fix of release 1.1 and the answer fix. Its design and flow are
-those of commit 59d8aa2; commit 147e961 counts the ECO's renamed nets in
-the ECO configuration's bound on rerouted nets. The release run of
-59d8aa2, R52, rebuilt 1.0 with R41's layout and passed the partition's
-sign-off (with `--release` too), but its ECO top's sign-off would have
-failed that bound (599 nets against 594) and was stopped. On R52's
-build, the ECO configuration of 147e961 gives the sign-off below. A release
-run of 147e961 from a clean clone has not been made, so release 1.2 is
-not yet signed off by its own release run (record
-`runs/r51_answer_eco.rst`).**
+**Status: release 1.2, commit 767b935, is signed off at both levels by
+its release run R53 (`runs/r53_release_run.rst`): one `make signoff` from
+a clean clone, every step passed, then `signoff run --release` with
+SIGNOFF PASS on `pcdm_matcher` (29 checks) and on `pcdm_top_eco_1_2`
+(31 checks). Release 1.2 is release 1.0 with one ECO on the routed top
+that carries the in-use fix of release 1.1 and the answer fix; its design
+and flow are those of commit 59d8aa2, and commit 147e961 counts the ECO's
+renamed nets in the ECO configuration's bound on rerouted nets. R53
+rebuilt 1.0 with R39's layout (setup +24.58 ps, hold +5.38 ps at the ECO
+top; partition +8.4 ps and +7.1 ps). Release 1.0, commit 9f6084e, is
+signed off at both levels by R41 (figures below).**
 
 Release 1.0 carries two functional faults, and release 1.1 the second:
 
@@ -49,7 +48,8 @@ Release 1.0 carries two functional faults, and release 1.1 the second:
   runs of 1.0 and 1.1 have no bench run that shows it. Release 1.2 fixes
   it.
 
-Release 1.2 (record `runs/r51_answer_eco.rst`):
+Release 1.2 (records `runs/r51_answer_eco.rst` and
+`runs/r53_release_run.rst`):
 
 - The fixes are patches of the top-level RTL, applied in order:
   `eco/inuse_rtl.patch` (the core registers keep the codebooks of the
@@ -166,7 +166,10 @@ the 1.5 mW taken for each SRAM. Runs are listed in `runs/runs.rst`.
 Release 1.2's top (`pcdm_top_eco_1_2` sign-off on the ECO's database) on
 both 1.0 layouts: R52 on R41's layout, the release run's build, signed off
 with the configuration of 147e961; and R51 on R39's layout, a sign-off run
-of 59d8aa2's configuration that wrote no record. Start figures come from
+of 59d8aa2's configuration that wrote no record. The release run R53, with
+147e961's configuration, rebuilt R39's layout and read R51's figures in
+every column below (goals: 77, 0, 0, 4 cells and 517 nets; start +24.29
+and +5.38 ps), and wrote the sign-off record. Start figures come from
 the start goals, which the build reads from sign-off's slack check of the
 1.0 configuration on the start database, or name the run that read them.
 
@@ -229,6 +232,11 @@ Closed:
   both 1.0 layouts (R51, R52): `test=reset_in_access` passes on the patched
   RTL and on the ECO's netlist in gate simulation, and fails on 1.0's RTL;
   the ECO's netlist is proved equal to the patched synthesis.
+- Release 1.2 at commit 767b935, release run R53 from a clean clone:
+  `make signoff` ended with every step passed (the partition SIGNOFF PASS
+  with 28 checks, the ECO top with 30, every own check, HANDOFF PASS), and
+  `signoff run --release` passed on the partition (29 checks) and on the
+  ECO top (31 checks).
 - Release 1.1 at commit 2240fd8, release run R50 from a clean clone: the
   partition SIGNOFF PASS (28 checks, and 29 with `--release`), every own
   check and the hand-off build on the ECO's top.
@@ -267,13 +275,6 @@ Open (`signoff/pending` and below):
   1.0 and 1.1 the answer fault: their sign-off runs leave
   `test=single_block` and `test=reset_in_access` out, and both runs fail on
   1.0's RTL.
-- Release 1.2's release run: R52, the release run of 59d8aa2, stopped its
-  ECO top's sign-off, whose bound on rerouted nets (594) left out the 97
-  output nets that the ECO renames, each counted twice. 147e961 corrects
-  the bound to 788. The sign-off of 147e961's configuration ran on R52's
-  build, not in a release run of its own. To do: one `make signoff` from a
-  clean clone of 147e961 or later, then `signoff run --release` on
-  `pcdm_matcher` and `pcdm_top_eco_1_2`.
 - The answer fix's bench run observes the core's headers through HDR and
   the copy after each reset, and through 32 blocks of codebook 5 at the
   end; the core's own copy of a header is not read in each case, since the
